@@ -35,7 +35,13 @@ proc router_markers {report} {
 }
 
 # ROUTED TIMING
-extract 8_final.routed
+# The route stage's extraction of this same database. Extraction in this
+# session would rewrite the wires ahead of the ECO's detailed route: after it,
+# the first run's incremental route counted 1,661,600 violations 30% into
+# its first iteration, against 9,214 for the whole design's first route.
+foreach corner {slow fast} {
+  read_spef -corner $corner $design_dir/7_route.spef
+}
 set found [violations]
 puts "routed design: $found"
 report_worst_slack -max -digits 1
