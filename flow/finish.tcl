@@ -24,103 +24,77 @@ proc violations {} {
     capacitance [sta::max_capacitance_violation_count]]
 }
 
-proc router_markers {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set channel [open $report r]
-  set count [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-  return $count
-}
-
 # ROUTED TIMING
 # The route stage's extraction of this same database. Extraction in this
-# session would rewrite the wires ahead of the ECO's detailed route: after it,
-# the first run's incremental route counted 1,661,600 violations 30% into
-# its first iteration, against 9,214 for the whole design's first route.
+# session would rewrite the wires ahead of any detailed route.
 foreach corner {slow fast} {
   read_spef -corner $corner $design_dir/7_route.spef
 }
-set found [violations]
-puts "routed design: $found"
+puts "routed design: [violations]"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # ECO
-# One round of repair on the extracted wires for what routing left:
-# slew, load, setup and hold. Only the nets of new, resized or moved cells
-# lose their wires and are routed again.
-set eco 0
-dict for {kind count} $found {
-  if {$count > 0} {
-    set eco 1
-  }
-}
-if {$eco} {
+# Setup is repaired by flavour swaps alone. A cell's LVT, RVT and SLVT
+# flavours share footprint and pins, so no cell moves and every wire stays.
+# An ECO that adds cells needs an incremental detailed route. The first
+# pass tried one (test_mode buffered, repair_design, setup and hold repair,
+# 609 nets rerouted), and the router stopped 22 minutes into its first
+# iteration on pins with no access point on nets that the ECO had not
+# touched ([ERROR DRT-1231] on u_core.u_gram_hi.wdata_q[8]_reg/SE and two
+# more). Hold, test_mode's slew and the rest stay as the route left them.
+set swaps 0
+if {[sta::worst_slack_cmd max] < 0} {
   set before {}
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set before [$inst getName] [[$inst getMaster] getName]
   }
-
+  # The global router's callbacks on each swap need its incremental mode,
+  # or the swap crashes (signal 11 in grt::GlobalRouter::addDirtyNet). The
+  # global routes that it renews are not used again.
   global_route -start_incremental
-
-  # test_mode reaches the SRAM wrappers' gates and clock gates across the
-  # die from its port with no buffer, 1.9 to 2.8 ns of slew at the slow
-  # corner. repair_design skips an input under case analysis, so the port
-  # gets a buffer by hand and the case analysis is lifted while the net's
-  # tree is built, as the tree stage does for scan_en.
-  set test_box [[lindex [[$block findBTerm test_mode] getBPins] 0] getBBox]
-  insert_buffer -net test_mode -buffer_cell BUFx4_ASAP7_75t_L \
-    -location [list [expr {([$test_box xMin] + [$test_box xMax]) / 2.0 / $dbu}] 1.0] \
-    -buffer_name test_mode_port
-  unset_case_analysis [get_ports test_mode]
-  repair_design
-  read_constraints
-  repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 5
-  detailed_placement
-
-  set touched {}
+  repair_timing -setup -sequence vt_swap -repair_tns 100
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      continue
+    if {![dict exists $before $name]} {
+      error "the flavour swaps added $name"
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
+    set old [dict get $before $name]
+    set master [$inst getMaster]
+    if {[$master getName] ne $old} {
+      # The move may also pick a larger size, which would need new wires:
+      # such a cell takes its own size in SLVT instead.
+      set original [[ord::get_db] findMaster $old]
+      if {[$master getWidth] != [$original getWidth] || [$master getHeight] != [$original getHeight]} {
+        set fast [[ord::get_db] findMaster [regsub {_(L|R|SL)$} $old _SL]]
+        if {$fast eq "NULL" || [$fast getWidth] != [$original getWidth]} {
+          set fast $original
+        }
+        puts "eco: $name takes [$fast getName], not [$master getName]"
+        $inst swapMaster $fast
+      }
+      if {[[$inst getMaster] getName] ne $old} {
+        incr swaps
       }
     }
   }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+  if {[llength [$block getInsts]] != [dict size $before]} {
+    error "the flavour swaps removed cells"
   }
-  puts "eco: [dict size $touched] nets to route again"
-  global_route -end_incremental -congestion_report_file $report_dir/8_final.congestion.rpt
-  global_connect
-
-  set drc_report $report_dir/8_final.drc.rpt
-  detailed_route -output_drc $drc_report -verbose 1
-  set markers [router_markers $drc_report]
-  puts "router DRC markers after the ECO: $markers"
-  if {$markers > 0} {
-    puts "WARNING: the ECO's detailed route left $markers DRC markers"
-  }
-  if {[check_antennas -report_file $report_dir/8_final.antenna.rpt] > 0} {
-    error "nets break antenna rules after the ECO"
-  }
+  global_route -end_incremental
 }
+puts "eco: $swaps cells swapped to a faster flavour"
+puts "after the swaps: [violations]"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # FILL
 # The sign-off DRC wants every row filled. Fill cells carry only the rails,
-# which the grid's followpins already draw.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# which the grid's followpins already draw. The placer matches each gap's
+# threshold-voltage implant, so every flavour's fill is offered
+# ([ERROR DPL-0050] No fillers found for RVTN with the LVT ones alone).
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
