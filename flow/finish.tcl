@@ -24,6 +24,22 @@ proc violations {} {
     capacitance [sta::max_capacitance_violation_count]]
 }
 
+# Signal nets with two or more pins and no wires.
+proc open_nets {} {
+  set open 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr open
+    }
+  }
+  return $open
+}
+set open_routed [open_nets]
+puts "routed design: $open_routed signal nets without wires"
+
 # ROUTED TIMING
 # The route stage's extraction of this same database. Extraction in this
 # session would rewrite the wires ahead of any detailed route.
@@ -35,53 +51,40 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # ECO
-# Setup is repaired by flavour swaps alone. A cell's LVT, RVT and SLVT
-# flavours share footprint and pins, so no cell moves and every wire stays.
+# Setup is repaired by flavour swaps alone, which move no cell and need no
+# new wire. flow/eco_swaps.tcl finds them in a session of its own and lists
+# them, and they are applied here to the routed database with odb alone.
 # An ECO that adds cells needs an incremental detailed route. The first
 # pass tried one (test_mode buffered, repair_design, setup and hold repair,
 # 609 nets rerouted), and the router stopped 22 minutes into its first
 # iteration on pins with no access point on nets that the ECO had not
 # touched ([ERROR DRT-1231] on u_core.u_gram_hi.wdata_q[8]_reg/SE and two
 # more). Hold, test_mode's slew and the rest stay as the route left them.
+exec [info nameofexecutable] -no_init -no_splash -exit $flow_root/flow/eco_swaps.tcl >@ stdout 2>@ stderr
+set channel [open $design_dir/8_final.swaps r]
+set swap_list [split [string trim [read $channel]] \n]
+close $channel
 set swaps 0
-if {[sta::worst_slack_cmd max] < 0} {
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+foreach line $swap_list {
+  if {$line eq ""} {
+    continue
   }
-  # The global router's callbacks on each swap need its incremental mode,
-  # or the swap crashes (signal 11 in grt::GlobalRouter::addDirtyNet). The
-  # global routes that it renews are not used again.
-  global_route -start_incremental
-  repair_timing -setup -sequence vt_swap -repair_tns 100
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-      error "the flavour swaps added $name"
-    }
-    set old [dict get $before $name]
-    set master [$inst getMaster]
-    if {[$master getName] ne $old} {
-      # The move may also pick a larger size, which would need new wires:
-      # such a cell takes its own size in SLVT instead.
-      set original [[ord::get_db] findMaster $old]
-      if {[$master getWidth] != [$original getWidth] || [$master getHeight] != [$original getHeight]} {
-        set fast [[ord::get_db] findMaster [regsub {_(L|R|SL)$} $old _SL]]
-        if {$fast eq "NULL" || [$fast getWidth] != [$original getWidth]} {
-          set fast $original
-        }
-        puts "eco: $name takes [$fast getName], not [$master getName]"
-        $inst swapMaster $fast
-      }
-      if {[[$inst getMaster] getName] ne $old} {
-        incr swaps
-      }
-    }
+  lassign $line name master_name
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "eco: cannot apply $line"
   }
-  if {[llength [$block getInsts]] != [dict size $before]} {
-    error "the flavour swaps removed cells"
+  set old [$inst getMaster]
+  if {[$master getWidth] != [$old getWidth] || [$master getHeight] != [$old getHeight]} {
+    error "eco: $name would change footprint from [$old getName] to $master_name"
   }
-  global_route -end_incremental
+  $inst swapMaster $master
+  incr swaps
+}
+set open [open_nets]
+if {$open != $open_routed} {
+  error "$open signal nets have no wires after the flavour swaps, $open_routed before"
 }
 puts "eco: $swaps cells swapped to a faster flavour"
 puts "after the swaps: [violations]"
