@@ -172,6 +172,17 @@ picture: final
 	klayout -zz -rd def_file=$(DESIGN)/8_final.def -rd png=runs/det_slice_route.png \
 	  -rd platform=$(PLATFORM) -r scripts/layout_picture.py
 
+# IR MAPS
+# Sign-off's static drop per supply pin as a picture for runs/: make ir-map
+# after make signoff. VDD is 0.7 V at the typical corner that sign-off uses.
+IR_DIR ?= build/signoff-full/ir
+SUPPLY_VOLTS ?= 0.7
+
+.PHONY: ir-map
+ir-map:
+	python3 scripts/ir_map.py $(IR_DIR)/VDD.voltage.csv $(SUPPLY_VOLTS) runs/det_slice_ir_vdd.png --die 282.96 176.85
+	python3 scripts/ir_map.py $(IR_DIR)/VSS.voltage.csv $(SUPPLY_VOLTS) runs/det_slice_ir_vss.png --ground --die 282.96 176.85
+
 # VIEWS
 # Each corner runs in an openroad session of its own, which loads that
 # corner's Liberty alone. The old views go first, so that the check never

@@ -163,6 +163,75 @@ tree::
      -
      - 0
 
+Final stage
+-----------
+
+The final stage (``make final``, ``flow/finish.tcl``) starts from the
+routed database and the route stage's SPEF. It took four runs on
+``ca82c4b`` to ``b08822e``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it did
+     - result
+   * - 1
+     - extraction in the session, then an ECO with new cells (test_mode
+       buffered, ``repair_design``, setup and hold repair, 83 hold
+       buffers), 609 nets' wires destroyed, incremental detailed route
+     - stopped by hand: 1,661,600 router violations 30% into the first
+       iteration, against 9,214 for the first route of the whole design;
+       the extraction had rewritten the wires
+   * - 2
+     - as 1, with the route stage's SPEF read instead of a new extraction
+     - 3,939 violations at 30%, then ``[ERROR DRT-1231] Pin
+       u_core.u_gram_hi.wdata_q[8]_reg/SE does not have access point``
+       (and two more) 22 minutes into the first iteration, on nets that
+       the ECO had not touched
+   * - 3
+     - setup repair by flavour swaps only (``repair_timing -sequence
+       vt_swap``), no new cell and no reroute; fill of every flavour
+     - 329 nets open: each swap under the global router's incremental
+       mode, which ``repair_timing`` needs to run at all, dropped the
+       wires of the cell's nets. Sign-off's ``lvs`` and ``parasitics``
+       checks found them; the stage's own timing had read them as
+       wireless (setup +1.1 ps, hold -48.5 ps)
+   * - 4
+     - the swaps are found in a session of their own
+       (``flow/eco_swaps.tcl``), written as a list and applied to the
+       routed database with odb alone; the stage fails if any net loses
+       its wires
+     - 133 cells swapped, 0 nets open, this final database
+
+Figures of run 4, from the stage's own extraction (OpenRCX, the kit's
+rules)::
+
+    routed design: setup 1 hold 1 slew 370 capacitance 0
+    worst slack max -196.0
+    worst slack min -26.5
+    eco: hold24312 takes BUFx2_ASAP7_75t_SL, not BUFx3_ASAP7_75t_SL
+    eco: 133 cells swapped to a faster flavour
+    final design, func: setup 1 hold 1 slew 368 capacitance 0
+    worst slack max -9.5
+    tns max -11.7
+    worst slack min -29.8
+    tns min -161.2
+    cells: 112222, SLVT 4755 (4.2%, limit 28%), hold cells 5629 (572.0 um2)
+    build/det_slice/8_final.gds: 163 cells, top det_slice
+
+The swaps took setup from -196.0 to -9.5 ps. Hold (-29.8 ps at FF) and
+the slew of ``test_mode`` (368 pins) need new cells, so they wait for an
+ECO that can route incrementally. The move picked one larger cell
+(``hold24312``, BUFx2 to BUFx3), which would need new wires; it takes its
+own size in SLVT instead. The four SRAM views have no layout, so the GDS
+holds them as empty cells.
+
+The routed layout (``make picture``; cells and macros as boxes, signal
+wires on M4 to M7):
+
+.. image:: det_slice_route.png
+
 Logic on the global-route netlist
 ---------------------------------
 
