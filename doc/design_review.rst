@@ -89,8 +89,11 @@ assertion or flow run that covers it. Bench runs are named by their
      - One wide trunk route from a strong buffer, the stock tree builder
        below the root, no deliberate macro offset, 280 ps tree budget.
      - own clock script at both corners after the tree and after routing;
-       still failing on global routes (675.3 ps at SS, run record *First
-       full pass*), so the trunk alone does not fix it
+       still failing on the final database (615.9 ps and 227.9 ps of skew
+       at SS, 514.2 ps at FF, run record *First full pass*), so the trunk
+       alone does not fix it; a designed top in the flow was worse on
+       global routes (run record *Clock tree: a designed top on global
+       routes*)
    * - DR-10
      - About 1,550 macro inputs each need a hold buffer at the fast corner
        and scan shift adds more, so 2,000 hold cells are too few.
@@ -98,7 +101,8 @@ assertion or flow run that covers it. Bench runs are named by their
      - Budget of about 5,000 hold cells, pin channels sized for two HB4
        cells per input, launching registers on the macro's clock leaf.
      - fast-corner hold in sign-off, hold cell count in ``runs/`` (3,819
-       after the tree in the first full pass)
+       after the tree and 5,629 in the final database of the first full
+       pass, whose hold still misses by 29.8 ps at FF)
    * - DR-11
      - Straps at a 10 um pitch drop 19 to 24 mV against 21 mV, and wider
        straps exceed a quarter of M6 and M7.

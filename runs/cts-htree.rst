@@ -216,3 +216,34 @@ Not checked
 - ``cts.tcl`` itself was not run end to end. It is H 5 with the committed
   balancing, timing repair and reports, and it marks the signal nets after
   balancing, where H 5 did so right after the tree was built.
+
+The designed top in the flow
+----------------------------
+
+``cts.tcl`` of this study then ran end to end in a second pass on a copy
+of the flow, from a new synthesis (``runs/rtl-registers.rst``) through
+placement, with one more change: every ICGx1 became an ICGx3 in SLVT
+before the tree. Placement ended at -64.4 ps (TNS -2.8 ns). On the
+placement estimate the tree looked good::
+
+    clock: round 3, sinks from 402.2 to 452.1 ps, skew 50.0 ps
+    hold repair: 435 + 16 hold buffers (3,819 on the first pass)
+
+The stage's own global route for its report ran for over two hours on one
+thread and gave up the 160 nm rule on three of the top nets::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_quadrant_2_net
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_trunk_driver_net
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_centre_net
+
+On those routes the tree is worse than the first pass's::
+
+    core_clk latency, SS: 252.6 ps (u_core.u_proj.g_sub[2].g_user[2].x_entry[12])
+                          to 774.9 ps (u_core.u_diag.d[3][6]), skew 522.3 ps
+    worst slack max -780.8, tns max -431833.2, worst slack min -470.6
+
+The global route stage was stopped, and the change was not taken into
+the flow. The causes to work on: the top's rule is dropped under
+congestion, after which the router ran every round again; and the latest
+sinks are again the diagonal unit's ``d`` registers behind one gate
+whose flops span the die.

@@ -8,39 +8,46 @@ matrix inverse, and sends Gray-coded max-log LLRs (QPSK to 256-QAM, 6 bits)
 to the LDPC decoders. It is built flat on ASAP7 at 1.0 GHz on a reduced
 metal stack (M1 to M7), with 17 SRAM macros.
 
-![placed layout](runs/det_slice_place.png)
+![routed layout](runs/det_slice_route.png)
 
 **Status: not signed off.** The RTL is frozen. The first full pass took
-the design through scan, clock tree, global and detailed routing at full
-size, with no router violation left. It is open on the final ECO and GDS,
-clock insertion and skew, routed timing and the items listed in
-`signoff/pending`.
+the design from synthesis to GDS, and `make signoff` ran end to end on it
+in both modes: 14 of sign-off's checks pass, including equivalence, the
+gate-level bench, DRC, LVS, routing, antennas and power. It is open on
+setup (-9.5 ps), hold (-29.8 ps), clock skew and slew, IR drop (3.04%
+against 3%), slew on `test_mode`, the RTL comparison and the items listed
+in `signoff/pending`.
 
 ## Targets and measured results
 
-Figures come from the flow at commit `8301dc8` and the runs named in the
-last column (records in `runs/`).
+Figures come from the flow at commit `b08822e` (the final stage; the
+stages before it are unchanged since `8301dc8`), from `make signoff` on
+that database, and from the runs named in the last column (records in
+`runs/`). Sign-off's figures are in `runs/signoff.csv`.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, cycles x lanes per subcarrier-symbol | at most 576 | 70 x 8 = 560 | bench `+test=workload` |
 | lanes | 6 to 8 | 8 | bench `+test=workload` |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs, 99.5% lines, 97.7% branches, 30 of 30 and 20 of 20 | `signoff run --only lock,design,bench,mutants,coverage` |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs, 99.5% lines, 97.7% branches, 30 of 30 and 20 of 20 | `make signoff` |
 | core_clk setup at SS, placed, ideal clocks | -50 ps or better before routing | -32.5 ps (TNS -0.67 ns) | `make place`, `runs/ci-place.rst` |
-| core_clk setup at SS and hold at FF, global routes after repair | 0 ps | setup -165.5 ps (TNS -15.1 ns), hold -48.0 ps | `make grt`, `runs/full-pass.rst` |
 | core_clk setup at SS and hold at FF, routed and extracted, before the final ECO | 0 ps | setup -196.0 ps (TNS -13.0 ns), hold -26.5 ps (TNS -0.13 ns) | `make route`, `runs/full-pass.rst` |
-| detailed route | no violations | 0 router markers after 2 h 51 min | `make route`, `runs/full-pass.rst` |
-| clock insertion and skew over every core_clk sink | 350 ps, 80 ps | routed 615.9 ps and 227.9 ps at SS; on global routes 565.8 ps and 255.8 ps at FF | `scripts/clock_report.tcl`, `runs/full-pass.rst` |
-| hold cells | about 5,000 (review finding DR-10) | 3,819 after the tree | `runs/full-pass.rst` |
-| outline | 1.6 to 1, 52% | 282.96 x 176.85 um die, 51.94% | `scripts/check_floorplan.tcl` |
-| pin edges, clock pin | west, east, south; core_clk within 5 um of NW corner | as planned, core_clk 1.5 um from the corner | `scripts/check_floorplan.tcl` |
-| scan | 16 core chains within 5%, ring chain stated | 961 to 962 flops (0.10%), ring 216, all 17 shift | `make scan-sim SCAN_STAGE=5_place` |
+| setup at SS and hold at every corner, func and shift, final | 0 ps | func setup -9.5 ps (4 endpoints); hold -29.8 ps at FF (23 endpoints in func, 21 in shift); shift setup at 100 MHz met | `make signoff`, `runs/full-pass.rst` |
+| detailed route | no violations | 0 router markers; sign-off's routing check passes | `make route`, `make signoff` |
+| DRC and LVS | no marker beyond a stock block's; every net connected | pass (DRC on 105 of 522 windows); LVS traces every net to its pins | `make signoff` |
+| clock insertion and skew over every core_clk sink | 350 ps, 80 ps | final: 615.9 ps and 227.9 ps at SS, 514.2 ps and 242.1 ps at FF | `make clock-report` |
+| clock port skew and clock slew | 50 ps, 60 ps | 137.7 ps (4 of 603 port registers); 283.2 ps at TT on 251 of 15,594 clock pins | `make signoff` |
+| hold cells | about 5,000 (review finding DR-10) | 5,629 in the final database (572.0 um2) | `make final` |
+| outline | 1.6 to 1, 52% | 282.96 x 176.85 um die, 51.94% | `make final-check` |
+| pin edges, clock pin | west, east, south; core_clk within 5 um of NW corner | as planned, core_clk 1.5 um from the corner | `make final-check` |
+| scan | 16 core chains within 5%, ring chain stated, every chain shifts | 961 to 962 flops (0.10%), ring 216 | `make scan-sim`, `make final-check` |
 | global route overflow | none | none, 29% of the derated resources | `make grt` |
-| static IR drop | 3% per rail | estimate 1.33% VDD, 2.04% VSS at the floorplan | `runs/pdn-ir-estimate.rst` |
-| SLVT share | at most 28% of cells | 4.1% of 112,222 cells on global routes | `runs/full-pass.rst` |
-| layers | M1 to M7, nothing on M8, M9 | grid and routing limited to M7; GDS not reached | `scripts/check_floorplan.tcl` |
+| static IR drop | 3% per rail | 3.04% on VDD, 3.03% on VSS, at the matched-filter buffer macro | `make signoff`, `make ir-map` |
+| power with the workload's activity | stated | 144.8 mW | `make signoff` |
+| SLVT share | at most 28% of cells | 4.2% of 112,222 cells | `make final-check` |
+| layers | M1 to M7, nothing on M8, M9 | no shape on M8, M9, V7, V8 or V9 in the GDS | `make gds-check` |
 | size | about 50,000 cells (estimate) | 95,920 cells after synthesis | `runs/sizing.rst` |
-| equivalence and gate-level runs | pass | pass on the global-route netlist: equivalence with the synthesized netlist, all 12 bench runs at gate level, structure and crossings | `runs/full-pass.rst` |
+| equivalence and gate-level runs | pass | pass on the final netlist: equivalence with the synthesized netlist, 24 of 24 gate-level items, structure and crossings; against the RTL 3,519 registers not proved | `make signoff`, `runs/rtl-registers.rst` |
 
 ## What is closed and what is open
 
@@ -56,24 +63,33 @@ Closed:
 - Bit-exact reference model with a floating-point ZF path (`model/`), and
   the test cases it generates (`tests/cases/`).
 - The whole RTL (`rtl/`) and its self-checking testbench (`tb/`), which
-  passes all 12 runs with full mutant and coverage scores, in CI.
+  passes all 12 runs with full mutant and coverage scores, in CI, and at
+  gate level on the synthesized and the final netlist.
 - Constraints for `func` and `shift`, the reduced-stack platform,
   synthesis, floorplan, power grid, placement with scan stitching, clock
   tree, global and detailed routing, the final ECO, GDS streaming and the
   hand-off views, all as scripts driven by make (`flow/`, `Makefile`).
-- Scan: 17 chains stitched and shifted in simulation; the four-state run
-  passes.
+- The first full pass to GDS, with `make signoff` run end to end on it
+  (`runs/full-pass.rst`, `runs/signoff.csv`): equivalence, DRC, LVS,
+  routing, antennas, power and crossings pass.
+- Scan: 17 chains stitched and shifted on the final netlist; the
+  four-state run passes.
 
 Open:
 
-- The full sign-off run (`make signoff`) has not run end to end. The first
-  pass routed the design clean, but the final ECO, GDS, sign-off on the
-  routed design and the hand-off views had not run when it ended.
-- Clock insertion delay and skew are far over their targets on global
-  routes. A designed top of the tree on M6 and M7 reaches 497 ps
-  (`runs/cts-htree.rst`) and is the next step.
-- Routed setup is -196.0 ps (diagonal pass to reciprocal unit) and hold
-  -26.5 ps, before the final ECO.
+- Timing on the final database: setup -9.5 ps at SS after an ECO of
+  flavour swaps, and hold -29.8 ps at FF. An ECO that adds cells (hold
+  buffers, a buffer on `test_mode`) stopped in its incremental detailed
+  route (DRT-1231), so hold, the slew on `test_mode` and the unbuffered
+  ports stay open.
+- Clock insertion delay and skew (615.9 ps and 227.9 ps at SS against 350
+  and 80), clock slew and port skew. A designed top of the tree was worse
+  on global routes in the flow (`runs/cts-htree.rst`).
+- Static IR drop is 3.04% against 3%, at one SRAM's power pins.
+- Sign-off's comparison with the RTL leaves 3,519 registers unproved,
+  because synthesis merged, recoded and widened registers. A synthesis
+  setting that keeps them passes the check at the floorplan
+  (`runs/rtl-registers.rst`) and waits for the next full pass.
 - The cell count is about twice the estimate (`runs/sizing.rst`).
 - Three sweeps of the projection leave 19.5 to 36 dB against exact ZF,
   and 5.6 dB for a user 20 dB weaker than the rest (`doc/plan.rst`,
@@ -105,3 +121,4 @@ and the floorplan and scan check.
 | `make xcheck`, `make xcheck-bad` | four-state run: no control output unknown after reset |
 | `make clock-report` | insertion delay and skew over every `core_clk` sink at SS and FF, after the tree and after routing |
 | `make final-check`, `make gds-check`, `make gds-check-bad` | floorplan, scan and SLVT check on the final database; no shape above M7 in the GDS |
+| `make ir-map`, `make picture` | pictures of sign-off's static drop per pin and of the routed layout, in `runs/` |
