@@ -15,7 +15,13 @@ into ``build/det_slice/views/``. It runs ``flow/views.tcl`` once per
 corner, each time in a new OpenROAD session, and copies the GDS. Then
 ``scripts/check_views.tcl`` fails if a view is missing or empty, if the
 abstract has a layer above M7 or lacks a port of the pin order, or if the
-two timing models do not differ by corner as described below.
+two timing models do not differ by corner as described below. On the
+final database of the first full pass the check passed: 369 pins in the
+abstract, and every one of the 84 outputs faster in the fast model (worst
+``scan_out[6]``, 749.8 ps slow and 562.6 ps fast). That database still
+misses setup by 9.5 ps and hold by 29.8 ps inside the block
+(``runs/full-pass.rst``), so its models are not yet for sign-off at the
+top.
 
 .. list-table::
    :header-rows: 1

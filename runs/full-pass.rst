@@ -263,7 +263,7 @@ Sign-off on the final design
 
 ``make signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record`` ran on ``b08822e``
 after the final stage and GDS, in both modes, and then the project's own
-checks. Sign-off took 62 minutes on 6 cores and wrote
+checks; it ended with ``make signoff failed: signoff clock-report``. Sign-off took 62 minutes on 6 cores and wrote
 ``runs/signoff.csv``::
 
     SIGNOFF FAIL det_slice (not signed off): 14 passed; failed: routing, antenna,
@@ -332,11 +332,15 @@ The project's own checks, in the same run:
      - passes: no shape on M8, M9, V7, V8 or V9 in the 163 cells of the GDS
    * - ``make scan-sim``
      - passes on the final netlist: ``SCAN PASS: 17 chains shifted 1234
-       cycles`` (16 core chains of 961 or 962 flops, the ring chain of 216)
+       cycles`` (16 core chains of 961 or 962 flops, the ring chain of 216); ``make scan-sim-bad`` on a copy of the final netlist with one flop
+       of chain 5 bypassed failed that chain alone (measured 960, 128 of 256
+       bits wrong)
    * - ``make xcheck``
      - passes: no control output unknown after reset (``XCHECK PASS``)
    * - ``make views``
-     - VIEWS_RESULT
+     - passes on views from the final database: 11 files, the abstract's
+       369 pins in the pin order, and every one of 84 outputs faster at the
+       fast corner (worst ``scan_out[6]``, 749.8 ps slow and 562.6 ps fast)
 
 Static drop per pin (``make ir-map``, from sign-off's ``ir`` step; white
 is no drop, black the worst pin), VDD and VSS:
