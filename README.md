@@ -12,11 +12,13 @@ metal stack (M1 to M7), with 17 SRAM macros.
 
 **Status: not signed off.** The RTL is frozen. The first full pass took
 the design from synthesis to GDS, and `make signoff` ran end to end on it
-in both modes: 14 of sign-off's checks pass, including equivalence, the
-gate-level bench, DRC, LVS, routing, antennas and power. It is open on
-setup (-9.5 ps), hold (-29.8 ps), clock skew and slew, IR drop (3.04%
-against 3%), slew on `test_mode`, the RTL comparison and the items listed
-in `signoff/pending`.
+in both modes. 14 of sign-off's checks passed, among them equivalence and
+the gate-level bench. Eleven more (DRC, LVS, routing, antennas, power,
+corners, parasitics, SDC, constraints, exceptions and the record) passed
+every item but a stale row of `signoff/pending`, which is now removed.
+It is open on setup (-9.5 ps), hold (-29.8 ps), clock skew and slew, IR
+drop (3.04% against 3%), slew on `test_mode`, the RTL comparison and the
+items listed in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -70,8 +72,9 @@ Closed:
   tree, global and detailed routing, the final ECO, GDS streaming and the
   hand-off views, all as scripts driven by make (`flow/`, `Makefile`).
 - The first full pass to GDS, with `make signoff` run end to end on it
-  (`runs/full-pass.rst`, `runs/signoff.csv`): equivalence, DRC, LVS,
-  routing, antennas, power and crossings pass.
+  (`runs/full-pass.rst`, `runs/signoff.csv`): equivalence, crossings and
+  the gate-level bench pass, and DRC, LVS, routing, antennas and power
+  passed every item but a stale pending row.
 - Scan: 17 chains stitched and shifted on the final netlist; the
   four-state run passes.
 
