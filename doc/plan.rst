@@ -986,11 +986,19 @@ has no antenna rules, so ``check_antennas`` must find nothing. The router's
 DRC markers are counted and reported, and sign-off's routing and DRC checks
 judge what the final stage leaves.
 
-The final stage extracts the routed wires with the kit's OpenRCX rules,
-repairs what is left in one ECO round (only the nets of new, resized or
-moved cells are routed again, and ``test_mode`` gets its buffer tree there
-because ``repair_design`` skips an input under case analysis), fills every row with FILLER cells, and
-writes the database and the DEF before it extracts again for the reports.
+The final stage reads the route stage's extraction of the routed wires
+(OpenRCX, the kit's rules) and repairs setup by flavour swaps alone: a
+cell's LVT, RVT and SLVT flavours share footprint and pins, so no cell
+moves and no wire changes. ``flow/eco_swaps.tcl`` finds the swaps in a
+session of its own, because swaps made under the global router's
+incremental mode drop the cells' wires, and the stage applies the list
+with odb and fails if any net loses its wires. An ECO that adds cells
+(hold buffers, a buffer tree for ``test_mode``, which ``repair_design``
+skips under case analysis) needs an incremental detailed route, which
+stopped on pins without access points (DRT-1231) in the first full pass;
+it is not in the flow yet. The stage then fills every row with FILLER
+cells of all three flavours, and writes the database and the DEF before
+it extracts again for the reports.
 KLayout streams the GDS with the reduced stack's layer map, every cell an
 instance, pins on datatype 251 and their labels on datatype 2. The fake
 macros have no layout in the kit and stay empty cells. A script fails on any
