@@ -1,10 +1,11 @@
-First full pass: tree, routing and ECO
-======================================
+First full pass: tree, routing, ECO and sign-off
+================================================
 
-We took the frozen RTL through the flow from a rebuilt synthesis with
+The frozen RTL went through the flow from a rebuilt synthesis with
 ``make gds``, first on commit ``865444b`` and, after the scan fix below,
 on ``2e4d8ac``. The detailed route then ran from the saved global-route
-database on ``8301dc8``. Figures are at the slow corner (SS) for setup and the fast
+database on ``8301dc8``, and the final stage, the GDS and ``make signoff``
+on ``b08822e``. Figures are at the slow corner (SS) for setup and the fast
 corner (FF) for hold, with the SDC's 5% derates and 30 ps of uncertainty,
 and the macros on their typical-only views (estimates).
 
