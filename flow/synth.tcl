@@ -66,10 +66,26 @@ yosys hierarchy -check -top $top
 # Assertions are for simulation only.
 yosys chformal -remove
 
+# REGISTERS
+# Every register of the RTL keeps its own flop, its name and its encoding, so
+# that sign-off's rtl check finds a partner for each. On the first pass 76
+# register bits of the RTL had no partner in the netlist and 3,519 registers
+# were not proved, because synthesis merged equal registers (such as
+# u_core.iss_step), recoded three state machines (u_core.u_recip.source,
+# u_core.u_recip.addend_mode, u_core.u_diag.state) and widened the words of
+# register arrays (u_core.u_diag.length[8] of 5 bits became two words of 20).
+# The arrays are therefore mapped to flops word by word before any other
+# step, and every flop is kept from merging.
+yosys proc
+yosys flatten
+yosys memory_collect
+yosys memory_map
+yosys setattr -set keep 1 t:\$dff t:\$adff t:\$dffe t:\$adffe t:\$sdff t:\$sdffe t:\$sdffce t:\$dffsr t:\$aldff
+
 # GENERIC SYNTHESIS
 # The kit's full and half adder cells are not mapped in, and ABC maps the
 # arithmetic with the rest of the logic for delay, which is faster at 1 GHz.
-yosys synth -top $top -flatten -noabc
+yosys synth -top $top -flatten -noabc -nofsm
 
 # FLOPS
 # Flops are named after the register bit that they hold, before mapping, so
