@@ -55,9 +55,11 @@ netlist (about 18 minutes on 2 cores).
      - pass: 15,767 of 15,767 registers, 15,636 clocks and resets,
        1,569 of 1,569 macro inputs, 67 of 67 outputs
 
-The last setting costs 469 cells and 22 um2 (0.1%). It needs a new
-synthesis, so the whole back end runs again from it; the first pass's
-databases and figures are from the old setting.
+The last setting costs 469 cells and 22 um2 (0.1%). It is in
+``flow/synth.tcl`` from commit ``0cd96f3``. It needs a new synthesis, so
+the whole back end runs again from it; the first pass's databases and
+figures are from the old setting. A clean clone with it passed ``.ci/run``
+(the flow through global placement and its checks).
 
 Not run
 -------

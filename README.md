@@ -25,7 +25,7 @@ items listed in `signoff/pending`.
 Figures come from the flow at commit `b08822e` (the final stage; the
 stages before it are unchanged since `8301dc8`), from `make signoff` on
 that database, and from the runs named in the last column (records in
-`runs/`). Sign-off's figures are in `runs/signoff.csv`.
+`runs/`). The synthesis setting changed after them (`0cd96f3`). Sign-off's figures are in `runs/signoff.csv`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -90,9 +90,10 @@ Open:
   on global routes in the flow (`runs/cts-htree.rst`).
 - Static IR drop is 3.04% against 3%, at one SRAM's power pins.
 - Sign-off's comparison with the RTL leaves 3,519 registers unproved,
-  because synthesis merged, recoded and widened registers. A synthesis
-  setting that keeps them passes the check at the floorplan
-  (`runs/rtl-registers.rst`) and waits for the next full pass.
+  because synthesis merged, recoded and widened registers. Synthesis keeps
+  every register from commit `0cd96f3` on, which passes the check at the
+  floorplan (`runs/rtl-registers.rst`). The figures above come from the
+  earlier setting, and `make` now rebuilds every stage from the new one.
 - The cell count is about twice the estimate (`runs/sizing.rst`).
 - Three sweeps of the projection leave 19.5 to 36 dB against exact ZF,
   and 5.6 dB for a user 20 dB weaker than the rest (`doc/plan.rst`,
