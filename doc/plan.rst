@@ -705,6 +705,8 @@ The RTL is frozen at the state of commit ``f05eb0c``, and the table above
 is the frozen RTL's synthesis. The outline, 282.960 x 176.850 um, is fixed
 with it. A later RTL change needs a reason from a report, a review or a
 failing test, and is named with that reason in the commit that makes it.
+Synthesis that keeps every RTL register (``runs/rtl-registers.rst``)
+gives 96,389 cells, 15,672 flops and 22 um2 more, which the outline keeps.
 
 The scan swap adds 0.073 um2 per flop (SDFHx1 against DFFHQNx1), about
 1,140 um2 for 15,594 flops, and timing repair in global placement adds 3 to
