@@ -70,8 +70,10 @@ ROUTE_THREADS ?= 12
 CTS_IN := flow/cts.tcl flow/common.tcl constraints/func.sdc constraints/shift.sdc $(DESIGN)/5_place.odb
 GRT_IN := flow/route_global.tcl flow/common.tcl constraints/func.sdc $(DESIGN)/6_cts.odb
 ROUTE_IN := flow/route.tcl flow/common.tcl constraints/func.sdc $(DESIGN)/7_grt.odb
-FINAL_IN := flow/finish.tcl flow/eco_cells.tcl flow/eco_pin_contacts.py flow/eco_route.tcl flow/eco_swaps.tcl flow/common.tcl constraints/func.sdc constraints/shift.sdc $(DESIGN)/7_route.odb \
-  $(DESIGN)/7_route.spef
+ECO_IN := flow/eco.tcl flow/eco_cells.tcl flow/eco_route.tcl flow/common.tcl constraints/func.sdc \
+  constraints/shift.sdc $(DESIGN)/7_route.odb $(DESIGN)/7_route.spef
+FINAL_IN := flow/finish.tcl flow/eco_hold_swaps.tcl flow/eco_swaps.tcl flow/common.tcl constraints/func.sdc \
+  constraints/shift.sdc $(DESIGN)/8_eco_route.odb
 GDS_IN := scripts/stream_gds.py $(PLATFORM)/asap7.lyt $(DESIGN)/8_final.def $(DESIGN)/8_final.odb
 
 .PHONY: platform synth floorplan pdn gpl place
@@ -93,9 +95,11 @@ gpl: pdn
 place: gpl
 	$(call run_stage,$(DESIGN)/5_place.odb,$(PLACE_IN),$(OPENROAD_STAGE) flow/place_detail.tcl)
 
-.PHONY: cts grt route final gds
-cts grt final: private FLOW_THREADS = $(BACKEND_THREADS)
-route: private FLOW_THREADS = $(ROUTE_THREADS)
+.PHONY: cts grt route eco final gds
+cts grt: private FLOW_THREADS = $(BACKEND_THREADS)
+# The ECO stage routes the whole design again.
+route eco: private FLOW_THREADS = $(ROUTE_THREADS)
+final: private FLOW_THREADS = $(BACKEND_THREADS)
 
 cts: place
 	$(call run_stage,$(DESIGN)/6_cts.odb,$(CTS_IN),$(OPENROAD_STAGE) flow/cts.tcl)
@@ -106,7 +110,10 @@ grt: cts
 route: grt
 	$(call run_stage,$(DESIGN)/7_route.odb,$(ROUTE_IN),$(OPENROAD_STAGE) flow/route.tcl)
 
-final: route
+eco: route
+	$(call run_stage,$(DESIGN)/8_eco_route.odb,$(ECO_IN),$(OPENROAD_STAGE) flow/eco.tcl)
+
+final: eco
 	$(call run_stage,$(DESIGN)/8_final.odb,$(FINAL_IN),$(OPENROAD_STAGE) flow/finish.tcl)
 
 gds: final

@@ -86,12 +86,59 @@ report_eco_timing "after repair_design, func"
 # endpoint (a Gram memory's write data) came out at -3.6 ps at FF after
 # the incremental route and extraction.
 set hold_margin 15
-repair_timing -hold -hold_margin $hold_margin
-uplevel #0 [list source $flow_root/constraints/shift.sdc]
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-report_eco_timing "after hold repair, shift"
-read_constraints
+proc repair_hold {label} {
+  repair_timing -hold -hold_margin $::hold_margin
+  uplevel #0 [list source $::flow_root/constraints/shift.sdc]
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $::hold_margin
+  report_eco_timing "$label, shift"
+  read_constraints
+}
+repair_hold "after hold repair"
+
+# LONG HOLD-CELL NETS
+# The delay cells drive weakly. The tree stage's hold repair left some of
+# them 40 um from their loads, and on four such nets the release 1.0
+# database had 338 to 390 ps of slew at SS against 320 ps, which
+# repair_design did not mend (runs/eco-route.rst). Every delay cell whose
+# output slew at SS exceeds the threshold below gets a buffer beside it,
+# which drives the long wire; hold repair then runs again, since the
+# buffer changes the path's delay. With the route stage's extraction or the
+# placement estimate, slews that the route later raised came out up to
+# 70 ps lower, hence the margin under the limit.
+set hold_buffer BUFx4f_ASAP7_75t_R
+set hold_slew_threshold 230
+set buffered 0
+foreach inst [$block getInsts] {
+  if {![string match HB*xp67_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set out [$inst findITerm Y]
+  set net [$out getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/Y]
+  if {[get_property $pin slew_max] <= $hold_slew_threshold} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  incr buffered
+  insert_buffer -load_pins $loads -buffer_cell $hold_buffer \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name hold_drive$buffered -net_name hold_drive_net$buffered
+}
+puts "eco: $buffered delay cells over $hold_slew_threshold ps of slew at SS get a buffer"
+repair_hold "after the delay cells' buffers and hold repair"
 
 # repair_timing can leave a few endpoints (RSZ-0064). Each gets a delay cell
 # in front of its own pin, if its setup slack can pay for it.

@@ -8,8 +8,29 @@ if {[info exists ::env(ROUTE_THREADS)]} {
 }
 
 # DETAILED ROUTE
-# Nets that kept their wires are left as they are, and the router lays only
-# the nets that lost theirs.
+# Every signal net loses its wires and is routed again from its global
+# route: the nets that the ECO changed from their new global routes, the
+# others from the route stage's. In release 1.0 the router laid only the
+# nets that had lost their wires, and it read the 160 nm wires of the top
+# clock nets, which kept theirs, at the LEF's width: it put net22646 on an
+# M6 track inside the clock trunk and three nets too close to top nets,
+# and counted 0 markers (runs/release-1.0.rst). A full route lays the top
+# nets under their non-default rule again, as the route stage does.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    error "eco route: [$net getName] has no global route"
+  }
+}
+puts "eco route: $destroyed nets lose their wires"
 set drc_report $report_dir/8_eco.drc.rpt
 file delete -force $drc_report
 utl::teeStringBegin

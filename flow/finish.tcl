@@ -5,43 +5,12 @@ proc elapsed {} {
   return [format "%.1f min" [expr {([clock seconds] - $::start) / 60.0}]]
 }
 
-# HOLD AND SLEW ECO
-# New cells go in on the routed database in a session of their own
-# (flow/eco_cells.tcl). flow/eco_pin_contacts.py removes the old wires that
-# would stop the incremental route, and flow/eco_route.tcl routes every net
-# without wires. A route that still stops on a pin with no access point has
-# that net's wires removed as well and runs again.
+# The ECO stage (flow/eco.tcl) added cells on the routed database and
+# routed it again.
 set openroad [info nameofexecutable]
-file delete -force $report_dir/8_eco.drc.rpt $design_dir/8_eco.cells $design_dir/8_eco_route.odb
-set attempt 0
-if {[catch {exec $openroad -no_init -no_splash -exit $flow_root/flow/eco_cells.tcl >@ stdout 2>@ stderr} \
-    message options]} {
-  set code [dict get $options -errorcode]
-  if {[lindex $code 0] ne "CHILDSTATUS" || [lindex $code 2] != 4} {
-    error "eco cells failed: $message"
-  }
-  # Nothing to add: the routed database goes on as it is.
-  file copy -force $design_dir/7_route.odb $design_dir/8_eco_route.odb
-  close [open $design_dir/8_eco.cells w]
-  puts "eco: no new cells after [elapsed]"
-} else {
-  exec $openroad -python -no_init -no_splash $flow_root/flow/eco_pin_contacts.py $design_dir/8_eco.odb \
-    >@ stdout 2>@ stderr
-  puts "eco: cells placed after [elapsed]"
-  set route_attempts 3
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {exec $openroad -no_init -no_splash -exit $flow_root/flow/eco_route.tcl >@ stdout 2>@ stderr} \
-        message options]} {
-      break
-    }
-    set code [dict get $options -errorcode]
-    if {[lindex $code 0] ne "CHILDSTATUS" || [lindex $code 2] != 3 || $attempt == $route_attempts} {
-      error "eco route failed on attempt $attempt: $message"
-    }
-    puts "eco route: attempt $attempt stopped on pins without access points after [elapsed]"
-  }
-  puts "eco route: routed on attempt $attempt after [elapsed]"
-}
+set channel [open $design_dir/8_eco.attempts r]
+set attempt [string trim [read $channel]]
+close $channel
 
 # flow/eco_swaps.tcl finds the setup ECO's flavour swaps on the routed ECO
 # database. It extracts that database in its own session, because
@@ -142,6 +111,23 @@ puts "after the swaps: [violations]"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# SLEW AND HOLD SWAPS
+# What the route left over the slew limit or under the hold target is
+# mended by flavour swaps too (flow/eco_hold_swaps.tcl). A slower flavour
+# goes only where the cell's setup slack in func stays above the margin.
+source $flow_root/flow/eco_hold_swaps.tcl
+set ::extra_swaps {}
+set slew_swaps [swap_for_slew 20.0]
+set hold_swaps [swap_for_hold 3.0 30.0]
+set open [open_nets]
+if {$open > 0} {
+  error "$open signal nets have no wires after the slew and hold swaps"
+}
+puts "eco: $slew_swaps swaps for slew, $hold_swaps for hold"
+puts "after the slew and hold swaps: [violations]"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # FILL
 # The sign-off DRC wants every row filled. Fill cells carry only the rails,
 # which the grid's followpins already draw. The placer matches each gap's
@@ -219,8 +205,8 @@ if {[file exists $report_dir/8_eco.drc.rpt]} {
   set markers [regexp -all -line {^\s*violation type:} [read $channel]]
   close $channel
 }
-puts [format "eco summary: %d cells added (%.1f um2), %d router markers, %d route attempts, %d swaps" \
-  [llength $eco_cells] $eco_area $markers $attempt $swaps]
+puts [format "eco summary: %d cells added (%.1f um2), %d router markers, %d route attempts, %d swaps for setup, %d for slew, %d for hold" \
+  [llength $eco_cells] $eco_area $markers $attempt $swaps $slew_swaps $hold_swaps]
 puts [format "eco summary: func setup SS %s, hold FF %s, hold SS %s; shift hold FF %s, hold SS %s (ps)" \
   {*}$func_figures {*}$shift_figures]
 puts "eco summary: [violations], stage time [elapsed]"

@@ -232,3 +232,47 @@ the final database of this pass is run 2's: setup +0.06 ps at SS, hold
 +12.0 ps at FF in func and +14.3 ps in shift, 8 pins over the slew limit on
 four nets that the tree stage's hold cells drive in front of the Gram
 memories' write data (up to 390 ps at SS against 320 ps).
+
+Full route after the ECO, and swaps for slew and hold
+-----------------------------------------------------
+
+Release 1.0 (run 2's database) failed sign-off's routing and LVS checks on
+one M6 short and three M6 spacing markers, each between a net that the
+ECO's incremental route laid and a 160 nm top net of ``core_clk``, while
+the router counted 0 markers (``runs/release-1.0.rst``). The router read
+the top nets' old wires at the LEF's width. The route stage, which lays
+those nets under their non-default rule itself, had passed both checks.
+
+Run 6 (``flow/eco_route.tcl``): every signal net loses its wires after the
+ECO and is routed again from its global route, the changed nets from their
+new ones and the rest from the route stage's. ``flow/eco_pin_contacts.py``
+is no longer needed, since no old wire is left to end on a gcell line, and
+was removed. The ECO also gives every delay cell whose output slew at SS
+exceeds 230 ps a ``BUFx4f`` beside it, ahead of a second round of hold
+repair, since the tree stage's hold repair left delay cells 40 um from
+their loads (the four nets of release 1.0 among them). Run on 12 threads:
+
+- 2,795 cells added (285.8 um2), 33 of them buffers behind delay cells;
+  104,704 nets routed again; 0 router markers after 32.0 min, first
+  attempt;
+- sign-off's ``routing`` check on this database (``signoff run --only
+  routing``): all 8 items pass, and sign-off asked for the pending row to
+  be removed;
+- final: setup +0.30 ps at SS, hold -1.7 ps at FF (func) on
+  ``u_core.u_gram_hi.u_macro/wd_in[73]``, four pins over the slew limit
+  (two delay cells' nets, 326 and 350 ps). The route moved that endpoint
+  by 16.7 ps from the ECO's estimate of +15.0 ps, more than the 7 ps that
+  a full route moved slack elsewhere.
+
+Run 7 (``flow/eco_hold_swaps.tcl``, in ``flow/finish.tcl`` after the setup
+swaps): what the route leaves is mended by flavour swaps, which need no
+new wire. The driver of every pin within 20 ps of its slew limit takes a
+faster flavour, up to two steps, and cells on a path under 3 ps of hold
+slack take a slower one, from the start of the path, where their setup
+slack in func stays above 30 ps. On run 6's final database a trial session
+swapped five drivers for slew (the worst pin had been 319.3 ps, 0.7 ps
+under the limit, after a first version that mended only violations) and
+the flop of ``wd_in[73]`` to RVT for hold, which gave +5.3 ps of hold at
+FF. The ECO became a make stage of its own (``make eco``, ``flow/eco.tcl``,
+output ``8_eco_route.odb``), so that a change to the swaps reruns only the
+final stage.

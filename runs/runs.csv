@@ -22,3 +22,5 @@ eco-final-1,96389,8_final,0.7,0.0,-3.6,0,0 markers,29154,3924,400.1,eco-route.rs
 eco-final-2,96389,8_final,0.06,0.0,12.0,0,0 markers,29422,6548,667.9,eco-route.rst
 eco-final-4,96389,8_final,-15.4,not recorded,5.1,0,0 markers,not recorded,2845 (ECO),288.9 (ECO),eco-route.rst
 eco-final-5,96389,8_final,0.1,not recorded,-2.7,0,0 markers,not recorded,2767 (ECO),282.6 (ECO),eco-route.rst
+eco-final-6,96389,8_final,0.30,0.0,-1.7,0,0 markers,not recorded,2795 (ECO),285.8 (ECO),eco-route.rst
+eco-final-7,96389,8_final,0.30,0.0,5.3,0,0 markers,not recorded,2795 (ECO),285.8 (ECO),eco-route.rst
