@@ -105,9 +105,11 @@ assertion or flow run that covers it. Bench runs are named by their
      - Budget of about 5,000 hold cells, pin channels sized for two HB4
        cells per input, launching registers on the macro's clock leaf.
      - fast-corner hold in sign-off, hold cell count in ``runs/`` (3,647
-       after the tree, 6,548 cells of 667.9 um2 in the final database after
-       the final ECO's hold repair with 15 ps of margin, run record *ECO
-       with new cells on the routed database* and ``runs/runs.csv``)
+       after the tree, 6,581 cells of 671.8 um2 in the final database after
+       the final ECO's hold repair with 15 ps of margin, the full route
+       after it and one flop swapped to RVT for hold, run record *ECO with
+       new cells on the routed database*, runs 6 and 7, and
+       ``runs/runs.csv``)
    * - DR-11
      - Straps at a 10 um pitch drop 19 to 24 mV against 21 mV, and wider
        straps exceed a quarter of M6 and M7.

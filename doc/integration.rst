@@ -8,7 +8,7 @@ list, stream formats and registers of ``interface.rst``. Figures marked as
 estimates rest on the typical-only views of the SRAM macros.
 
 The block is not signed off yet. Every figure below that comes from a run
-names it, and `Figures of release 1.0`_ collects the measured ones in one
+names it, and `Figures of release 1.1`_ collects the measured ones in one
 place, so that a later release changes only that table. The open items are
 listed in `Open items`_.
 
@@ -98,10 +98,10 @@ small tree of its own. The chip delivers both clocks to the pins and must
 allow for the block's own insertion delay behind them.
 
 The targets are an insertion delay of at most 350 ps and a skew of at most
-80 ps over every ``core_clk`` sink, at SS and at FF. Release 1.0 misses
-both at SS (`Figures of release 1.0`_), so integration should plan with
-about 385 ps at SS and 300 ps at FF to the latest sink, and with a mean
-arrival of about 316 ps at SS, from which the port budgets count
+80 ps over every ``core_clk`` sink, at SS and at FF. Release 1.1 misses
+both at SS (`Figures of release 1.1`_), so integration should plan with
+about 372 ps at SS and 289 ps at FF to the latest sink, and with a mean
+arrival of about 306 ps at SS, from which the port budgets count
 (`Timing budgets`_). The timing models carry the tree as the clock path of
 each register, so the chip's STA sees these figures without further input.
 The clock report covers ``core_clk`` only. For ``ring_clk`` only the
@@ -240,7 +240,7 @@ flops. The flow writes each chain's flops in order to
 ``build/det_slice/chains.txt`` beside the placed database. The lengths above
 are those of the first pass (``make scan-sim``, ``runs/full-pass.rst``);
 on release 1.0 all 17 chains shift in a run of 1,238 cycles
-(``runs/release-1.0.rst``).
+(``runs/release-1.0.rst``); release 1.1 is in ``runs/release-1.1.rst``.
 ``test_mode`` holds every SRAM's chip and write enables low, so the SRAMs
 keep their contents through shift and are not tested by scan.
 
@@ -262,8 +262,8 @@ every point, and nothing above M7 is available for it inside the block.
 The block's own static drop, from the feed points to the cell pins, is
 held to 3% of the supply by its limits. The drops add, so this is the
 block's share of the chip's budget, and the chip budgets its own path to
-the feed points for its total allowance less 3%. Release 1.0 uses 2.26%
-(15.8 mV) of it (`Figures of release 1.0`_).
+the feed points for its total allowance less 3%. Release 1.1 uses 2.26%
+(15.8 mV) of it (`Figures of release 1.1`_).
 
 For drop analysis the macros are assumed to draw 3 mW per 256x64, 5 mW per
 256x128 and 1.5 mW per register file, 54 mW in all for the 17 macros. These
@@ -474,12 +474,12 @@ database and compared its output with the kit:
 
 Every other line is the kit's own.
 
-Figures of release 1.0
+Figures of release 1.1
 ----------------------
 
-These come from release 1.0 (commit ``51a011a``): ``make signoff`` on a
+These come from release 1.1 (commit ``f78ce1f``): ``make signoff`` on a
 clean clone of that commit and ``signoff run --release`` on the same
-database (``runs/release-1.0.rst``, ``runs/signoff.csv``), and ``make
+database (``runs/release-1.1.rst``, ``runs/signoff.csv``), and ``make
 reports`` on the same database (``runs/reports-excerpt.rst``).
 
 .. list-table::
@@ -487,48 +487,44 @@ reports`` on the same database (``runs/reports-excerpt.rst``).
 
    * - figure
      - target
-     - release 1.0
+     - release 1.1
      - run
    * - ``core_clk`` insertion delay, SS and FF
      - 350 ps
-     - 384.5 ps and 300.3 ps
+     - 372.2 ps and 288.9 ps
      - ``make clock-report`` in ``make signoff``
    * - ``core_clk`` skew, SS and FF
      - 80 ps
-     - 84.2 ps and 74.7 ps
+     - 81.6 ps and 72.1 ps
      - ``make clock-report`` in ``make signoff``
-   * - ``core_clk`` arrival at SS, earliest, mean, latest
-     -
-     - 300.3, 339.2, 384.5 ps
-     - ``make clock-report``
    * - ``core_clk`` mean arrival (sign-off), SS
      -
-     - 315.7 ps
+     - 305.6 ps
      - ``make signoff``
    * - ``core_clk`` port skew, worst corner
      - 50 ps
-     - 30.4 ps
+     - 29.3 ps
      - ``make signoff``
    * - clock-pin slew at TT
      - 60 ps
-     - 34.5 ps
+     - 32.9 ps
      - ``make signoff``
    * - setup WNS, ``func``, SS
      - 0 ps
-     - +0.06 ps
+     - +0.31 ps
      - ``make signoff``, ``make reports``
    * - hold WNS, ``func``, FF
      - 0 ps
-     - +12.0 ps
+     - +5.3 ps
      - ``make signoff``, ``make reports``
    * - setup WNS, ``shift``, SS
      - 0 ps
-     - +589.4 ps
-     - ``make reports``
+     - +600.3 ps
+     - ``make signoff``
    * - hold WNS, ``shift``, FF
      - 0 ps
-     - +12.0 ps
-     - ``make reports``
+     - +5.3 ps
+     - ``make signoff``
    * - static drop, TT, workload
      - 21 mV (3%)
      - 15.8 mV (2.26%)
@@ -552,14 +548,10 @@ Open items
 Each open item stands in ``signoff/pending`` with its figure. Those that
 reach integration are:
 
-- one M6 short (``clock_trunk_driver_net`` to ``net22646``) and three M6
-  spacing markers beside the clock's 160 nm top nets, laid by the final
-  ECO's incremental route; the GDS of release 1.0 is not fit for tape-out,
-- insertion delay and skew of ``core_clk`` at SS above their targets,
-  which change the latency that the chip sees,
-- 8 pins over the slew limit at SS behind hold cells,
+- insertion delay and skew of ``core_clk`` at SS above their targets
+  (372.2 ps and 81.6 ps), which change the latency that the chip sees,
 - the loss of three projection sweeps for a weak user, which does not
   change the interface.
 
-The views and reports of release 1.0 are for trying the flow at the top,
-not for sign-off of the chip.
+Sign-off's full run and its release run on release 1.1 both end in
+SIGNOFF PASS.

@@ -10,44 +10,44 @@ metal stack (M1 to M7), with 17 SRAM macros.
 
 ![routed layout](runs/det_slice_route.png)
 
-**Release 1.0, not signed off.** Release 1.0 is commit `51a011a`. Its
-figures come from `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
-that commit and from `signoff run signoff/det_slice.toml --release` on the
-same database (`runs/release-1.0.rst`, `runs/signoff.csv`). Sign-off's run
-ends in SIGNOFF FAIL: 24 checks pass, among them slack in both modes at
-every corner, clocks, IR drop, DRC, equivalence, the RTL comparison and the
-gate-level bench; routing and LVS fail on one short and three spacing
-markers that the final ECO's route laid beside the wide clock trunk, and
-electrical is open on 8 pins. The project's own clock report fails on the
-insertion delay and skew at SS.
+**Release 1.1, signed off by sign-off's run; two own targets open.**
+Release 1.1 is commit `f78ce1f`. Its figures come from `make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of that commit and from `signoff
+run signoff/det_slice.toml --release` on the same database
+(`runs/release-1.1.rst`, `runs/signoff.csv`). Both end in SIGNOFF PASS
+(27 and 28 checks pass; lock, frozen, antenna, rebuilt, levels and faults
+have nothing to judge, and lock passes in the workspace). The project's
+own clock report fails on the insertion delay and skew at SS (372.2 ps
+and 81.6 ps against 350 and 80 ps), and the weak-user loss of the
+algorithm stays open.
 
 ## Targets and measured results
 
-Figures come from release 1.0 (commit `51a011a`) unless the last column
+Figures come from release 1.1 (commit `f78ce1f`) unless the last column
 names another run (records in `runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, cycles x lanes per subcarrier-symbol | at most 576 | 70 x 8 = 560 | bench `+test=workload` |
 | lanes | 6 to 8 | 8 | bench `+test=workload` |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass | `make signoff` |
-| setup at SS and hold at every corner, func and shift, final | 0 ps | setup +0.06 ps, hold +12.0 ps (FF); shift met | `make signoff` |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass (99.5% lines, 97.7% branches, all mutants killed) | `make signoff` |
+| setup at SS and hold at every corner, func and shift, final | 0 ps | setup +0.31 ps, hold +5.3 ps (FF); shift setup +600.3 ps, hold +5.3 ps | `make signoff` |
 | setup and hold on global routes, with the real tree | close to 0 | setup -0.9 ps, hold +3.9 ps | `make grt`, `runs/cts-capacity.rst` |
-| detailed route | no violations | route stage 0 markers; final: 3 M6 spacing markers and 1 M6 short beside the clock trunk, from the final ECO | `make signoff`, `runs/release-1.0.rst` |
-| DRC and LVS | no marker beyond a stock block's; every net connected | DRC passes; LVS fails on the same short | `make signoff` |
-| clock insertion and skew over every core_clk sink | 350 ps, 80 ps | final: 384.5 ps and 84.2 ps at SS, 300.3 ps and 74.7 ps at FF; tree stage on global routes 278.8 and 43.9 ps at SS | `make clock-report`, `runs/cts-routed.rst` |
-| clock port skew and clock slew | 50 ps, 60 ps | 30.4 ps; 34.5 ps at TT | `make signoff` |
-| slew | 320 ps at SS | 8 pins over, up to 390.3 ps, on four nets behind hold cells | `make signoff` |
-| hold cells | about 5,000 (review finding DR-10) | 6,548 in the final database (667.9 um2) | `make final`, `runs/eco-route.rst` |
+| detailed route | no violations | 0 router markers; sign-off's routing check passes | `make signoff`, `runs/eco-route.rst` |
+| DRC and LVS | no marker beyond a stock block's; every net connected | pass | `make signoff` |
+| clock insertion and skew over every core_clk sink | 350 ps, 80 ps | final: 372.2 ps and 81.6 ps at SS (open), 288.9 ps and 72.1 ps at FF; tree stage on global routes 278.8 and 43.9 ps at SS | `make clock-report`, `runs/cts-routed.rst` |
+| clock port skew and clock slew | 50 ps, 60 ps | 29.3 ps; 32.9 ps at TT | `make signoff` |
+| slew | 320 ps at SS | no pin over | `make signoff` |
+| hold cells | about 5,000 (review finding DR-10) | 6,581 in the final database (671.8 um2) | `make final`, `runs/eco-route.rst` |
 | outline | 1.6 to 1, 52% | 282.96 x 176.85 um die | `make final-check` |
 | pin edges, clock pin | west, east, south; core_clk within 5 um of NW corner | as planned | `make final-check` |
-| scan | 16 core chains within 5%, ring chain stated, every chain shifts | chains as planned (`make final-check`); the shift run failed to build in the release run for want of two clock gate models, added after it | `make scan-sim`, `runs/release-1.0.rst` |
+| scan | 16 core chains within 5%, ring chain stated, every chain shifts | all 17 chains shift (1,238 cycles); chains as planned | `make scan-sim`, `make final-check` |
 | global route overflow | none | none | `make grt` |
 | static IR drop | 3% per rail | 15.8 mV (2.26%) | `make signoff`, `make ir-map` |
 | power with the workload's activity | stated | 146.2 mW | `make signoff` |
 | SLVT share | at most 28% of cells | 1.9% | `make final` |
 | layers | M1 to M7, nothing on M8, M9 | no shape on M8, M9, V7, V8 or V9 in the GDS | `make gds-check` |
-| size | frozen synthesis, about 96,400 cells at 8 lanes | 96,372 cells after synthesis, 112,016 placed | `make signoff` |
+| size | frozen synthesis, about 96,400 cells at 8 lanes | 96,372 cells after synthesis, 112,049 placed | `make signoff` |
 | die area | 50,041.5 um2 (282.960 x 176.850 um) | 50,041.5 um2 | `make signoff` |
 | equivalence, RTL comparison, gate-level runs | pass | pass | `make signoff` |
 
@@ -66,25 +66,22 @@ Closed:
 - Bit-exact reference model (`model/`), the RTL (`rtl/`) and its
   self-checking testbench (`tb/`).
 - The flow from synthesis to GDS as scripts driven by make (`flow/`,
-  `Makefile`), with a clock tree laid out by levels, a final ECO that adds
-  cells on the routed database, and hand-off views and reports.
-- Timing: setup and hold met in both modes at every corner on the final
-  database; sign-off's clock check (slew, port skew), IR drop (2.26%), the
-  RTL comparison, equivalence and the gate-level bench pass.
+  `Makefile`), with a clock tree laid out by levels, an ECO stage that adds
+  cells on the routed database and routes it again, flavour swaps for the
+  last setup, slew and hold misses, and hand-off views and reports.
+- Sign-off: SIGNOFF PASS in the full run and in the release run of release
+  1.1, with setup and hold met in both modes at every corner, routing,
+  DRC, LVS, electrical, clocks (slew, port skew), IR drop (2.26%), the RTL
+  comparison, equivalence and the gate-level bench.
 
 Open (each with its figure in `signoff/pending`):
 
-- Routing and LVS: the final ECO's incremental route laid `net22646` on
-  M6 inside the 160 nm clock trunk and three nets too close to the top
-  nets; the router counted 0 markers (`runs/release-1.0.rst`).
-- Clock insertion delay and skew at SS (384.5 ps and 84.2 ps against 350
-  and 80). The kit's extraction rules give the wide top wires the minimum
-  wire's resistance, while the tree was balanced on estimates that scaled
-  it; two repeater trees were slower (`runs/cts-routed.rst`).
-- Slew on 8 pins behind hold cells (up to 390.3 ps against 320).
-- The scan shift run of the release failed to build (two clock gate models
-  missing); with the models added after the release commit, all 17 chains
-  shift on the release database.
+- Clock insertion delay and skew at SS (372.2 ps and 81.6 ps against 350
+  and 80), measured by the project's own clock report. The kit's
+  extraction rules give the wide top wires the minimum wire's resistance,
+  while the tree was balanced on estimates that scaled it; two repeater
+  trees were slower (`runs/cts-routed.rst`). Sign-off's `clocks` check,
+  which judges clock slew and port skew, passes.
 - Three sweeps of the projection leave 5.6 dB for a user 20 dB weaker
   than the rest (`doc/plan.rst`, Measured loss).
 
