@@ -118,3 +118,18 @@ Own checks (``make signoff``)
 - ``final-check``: passed (floorplan check: all items passed).
 - ``gds-check``: passed, no shape on M8, M9, V7, V8 or V9.
 - ``scan-sim``: ``SCAN PASS: 17 chains shifted 1238 cycles``.
+- ``xcheck``: ``XCHECK PASS``.
+- ``views``: built, and ``scripts/check_views.tcl`` passed all checks.
+
+``make signoff`` therefore ended with ``make signoff failed: clock-report``
+(exit 2), the one own target that stays open.
+
+What was not run or checked
+---------------------------
+
+- The insertion delay and skew at SS are open (``runs/cts-routed.rst``);
+  no new tree was tried in this pass.
+- DRC ran on sign-off's windows only (105 of 522), as in every run of this
+  project.
+- The macros have typical views only, so their paths and power are
+  estimates, as sign-off notes.
