@@ -97,7 +97,9 @@ assertion or flow run that covers it. Bench runs are named by their
        routes, but 383.2 ps and 84.1 ps after routing and extraction, since
        the kit's extraction rules give the wide wire the minimum wire's
        resistance; sign-off's ``clocks`` check passes (clock slew 34.5 ps,
-       port skew 30.3 ps), and the insertion limit stays open
+       port skew 30.3 ps), and the insertion limit stays open (372.2 ps and
+       81.6 ps at SS on the final database of release 1.1, whose ECO
+       routes every net again)
    * - DR-10
      - About 1,550 macro inputs each need a hold buffer at the fast corner
        and scan shift adds more, so 2,000 hold cells are too few.
