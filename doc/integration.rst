@@ -535,8 +535,8 @@ reports`` on the same database (``runs/reports-excerpt.rst``).
      - ``make reports``
    * - static drop VDD, VSS, FF, default activity
      - 23.1 mV (3%)
-     - 5.54 mV (0.72%), 9.86 mV (1.28%), release 1.0
-     - ``make reports`` on release 1.0
+     - 5.53 mV (0.72%), 9.86 mV (1.28%)
+     - ``make reports``
    * - power, workload at TT
      -
      - 146.2 mW

@@ -25,6 +25,11 @@ workload; sign-off's drop with the workload is 15.8 mV (2.26%) at TT.
     reports: fast func setup 210.4 ps, hold 5.3 ps, violations setup 0 hold 0 slew 0 capacitance 0
     reports: fast shift setup 763.6 ps, hold 5.3 ps, violations setup 0 hold 0 slew 0 capacitance 0
 
-No pin misses its slew limit at SS or FF. The fast corner's static drop
-had not been written when this excerpt was taken; release 1.0's fast
-figures (5.54 mV on VDD, 9.86 mV on VSS) came from the same grid.
+No pin misses its slew limit at SS or FF.
+
+::
+
+    det_slice, 8_final, fast corner (FF, 0.77 V), parasitics 8_final.spef
+    rail     drop_mV  drop_pct    feeds  worst cell, drop_mV
+    VDD         5.53      0.72       54  _148042_ 5.53
+    VSS         9.86      1.28       45  _140654_ 9.86
