@@ -15,11 +15,18 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
-# The core is sized from the synthesized netlist, cells and macros together,
-# at the plan's starting utilization and aspect ratio.
-set utilization 0.52
-set aspect 1.6
+# The outline is frozen: 282.960 x 176.850 um, 653 rows of 0.27 um with one
+# row of margin at the north and south edges, which keeps the outermost rails
+# and their vias inside the die. Its width is 1.6 times its height, on the
+# site grid (1.6 x 0.27 um is eight sites of 0.054 um). The plan (Floorplan,
+# Outline) derives it from the netlist at RTL freeze; the stage reports the
+# utilization that the present netlist gives on it.
+set width 282.960
+set height 176.850
 set row_height 0.27
+set margin $row_height
+set core_bottom [format %.3f $margin]
+set core_top [format %.3f [expr {$height - $margin}]]
 
 set cell_area 0.0
 set macro_area 0.0
@@ -32,26 +39,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-
-# The die is a whole number of rows high plus one row of margin at the north
-# and south edges, which keeps the outermost rails and their vias inside it.
-# Its width is then on the site grid too (1.6 x 0.27 um is eight sites of
-# 0.054 um). The row count is the one whose core comes closest to the target
-# utilization.
-set margin $row_height
-set target [expr {($cell_area + $macro_area) / $utilization}]
-set rows 0
-foreach guess [lmap step {-2 -1 0 1 2} {expr {round(sqrt($target / $aspect) / $row_height) + $step}}] {
-  set core_area [expr {$aspect * ($guess * $row_height + 2 * $margin) * $guess * $row_height}]
-  if {$rows == 0 || abs($core_area - $target) < $best} {
-    set rows $guess
-    set best [expr {abs($core_area - $target)}]
-  }
-}
-set height [format %.3f [expr {$rows * $row_height + 2 * $margin}]]
-set width [format %.3f [expr {$aspect * $height}]]
-set core_bottom [format %.3f $margin]
-set core_top [format %.3f [expr {$height - $margin}]]
 puts [format "outline: cells %.1f um2, macros %.1f um2, die %s x %s um, core %s x %s um, utilization %.2f%%" \
   $cell_area $macro_area $width $height $width [format %.3f [expr {$core_top - $core_bottom}]] \
   [expr {100.0 * ($cell_area + $macro_area) / ($width * ($core_top - $core_bottom))}]]
