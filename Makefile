@@ -45,6 +45,7 @@ define run_stage
 	  rm -f $(1) $(1).hash; \
 	  $(3) 2>&1 | tee $(LOGS)/$(or $(4),$(notdir $(basename $(1)))).log; \
 	  test -f $(1); \
+	  $(5) \
 	  echo $$hash > $(1).hash; \
 	fi
 endef
@@ -101,17 +102,28 @@ cts grt: private FLOW_THREADS = $(BACKEND_THREADS)
 route eco: private FLOW_THREADS = $(ROUTE_THREADS)
 final: private FLOW_THREADS = $(BACKEND_THREADS)
 
+# The global router gives up a net's non-default rule when it cannot remove
+# its overflow otherwise (GRT-0273). The top of the clock tree is built on
+# its spacing rule, so the tree, global route and ECO stages fail when a
+# net loses it, and their database goes.
+define keeps_rules
+	if grep -q 'GRT-0273' $(LOGS)/$(1).log; then \
+	  grep 'GRT-0273' $(LOGS)/$(1).log; echo "$(1): a net lost its non-default rule"; \
+	  rm -f $(DESIGN)/$(1).odb; exit 1; \
+	fi;
+endef
+
 cts: place
-	$(call run_stage,$(DESIGN)/6_cts.odb,$(CTS_IN),$(OPENROAD_STAGE) flow/cts.tcl)
+	$(call run_stage,$(DESIGN)/6_cts.odb,$(CTS_IN),$(OPENROAD_STAGE) flow/cts.tcl,,$(call keeps_rules,6_cts))
 
 grt: cts
-	$(call run_stage,$(DESIGN)/7_grt.odb,$(GRT_IN),$(OPENROAD_STAGE) flow/route_global.tcl)
+	$(call run_stage,$(DESIGN)/7_grt.odb,$(GRT_IN),$(OPENROAD_STAGE) flow/route_global.tcl,,$(call keeps_rules,7_grt))
 
 route: grt
 	$(call run_stage,$(DESIGN)/7_route.odb,$(ROUTE_IN),$(OPENROAD_STAGE) flow/route.tcl)
 
 eco: route
-	$(call run_stage,$(DESIGN)/8_eco_route.odb,$(ECO_IN),$(OPENROAD_STAGE) flow/eco.tcl)
+	$(call run_stage,$(DESIGN)/8_eco_route.odb,$(ECO_IN),$(OPENROAD_STAGE) flow/eco.tcl,,$(call keeps_rules,8_eco_route))
 
 final: eco
 	$(call run_stage,$(DESIGN)/8_final.odb,$(FINAL_IN),$(OPENROAD_STAGE) flow/finish.tcl)

@@ -703,7 +703,9 @@ area, so every figure below is derived from the outline above.
 
 The RTL is frozen at the state of commit ``f05eb0c``, and the table above
 is the frozen RTL's synthesis. The outline, 282.960 x 176.850 um, is fixed
-with it. A later RTL change needs a reason from a report, a review or a
+with it, and ``flow/floorplan.tcl`` states it as numbers; the floorplan
+stage reports the utilization that the present netlist gives on it
+(51.98% with the register-keeping synthesis). A later RTL change needs a reason from a report, a review or a
 failing test, and is named with that reason in the commit that makes it.
 Synthesis that keeps every RTL register (``runs/rtl-registers.rst``)
 gives 96,389 cells, 15,672 flops and 22 um2 more, which the outline keeps.
@@ -962,8 +964,10 @@ Clock tree
 
 ``core_clk`` enters on M7 at the north-west corner, and every sink is at
 most 460 um of Manhattan distance away from it. The tree is laid out by
-script in seven levels, so that every sink sees the same number of cells
-and wires of about the same length:
+script, so that every sink sees the same number of cells and wires of
+about the same length. Release 1.2 replaced the tree of release 1.1, whose
+160 nm top the kit's extraction reads at the minimum wire's resistance
+(``runs/cts-estimate.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -973,22 +977,26 @@ and wires of about the same length:
      - drives
      - wire
    * - pin driver
-     - one BUFx24 beside the pin
-     - the trunk, about 230 um to the centre of the core
-     - M6 and M7, 160 nm
-   * - centre
-     - one BUFx24
-     - four quadrant buffers at the quarter points, about 115 um each
-     - M6 and M7, 160 nm
-   * - quadrants
-     - four BUFx24
-     - four taps each, about 57 um each, at the centres of their branches
-     - M6 and M7, 160 nm
+     - one BUFx12f beside the pin
+     - the spine's first repeater, about 100 um down the west strip
+     - M6 and M7, minimum width, 96 nm spacing
+   * - spine
+     - a BUFx12f at the corner and a BUFx16f at the root of the H
+     - the root, about 166 um east; the root drives the H's four level-1
+       buffers through arms of about 70 and 44 um
+     - as above
+   * - H level 1
+     - four BUFx16f
+     - four level-2 buffers each, arms of about 35 and 22 um
+     - as above
+   * - H level 2
+     - 16 BUFx12f
+     - four taps each, arms of about 18 and 11 um
+     - as above
    * - taps
-     - at least 16 BUFx24, one for each 71 x 44 um tile and one more for
-       every ten branches beyond ten
-     - at most 10 branch buffers
-     - M6 and M7, minimum width
+     - 64 BUFx24, one for each group of about four branch buffers
+     - about four branch buffers within a 35 x 22 um tile
+     - as above
    * - branches
      - BUFx16f
      - at most 8 leaf drivers within 50 um
@@ -1003,13 +1011,30 @@ and wires of about the same length:
      - flop and macro clock pins
      - M2 to M7
 
-All clock cells are SLVT. M6 and M7 take only odd multiples of their 32 nm
-minimum width (M6.W.3, M7.W.3), so 160 nm is the first legal width above the
-minimum. It has a fifth of the minimum wire's resistance, 2.4 ohm/um on M6
-and 2.5 ohm/um on M7 against 19 ohm/um on M5, and the global router's
-estimate keeps the capacitance at about 0.16 fF/um. The rule sets the width
-only. An earlier rule with 144 nm spacing took more tracks, and the router
-gave it up under congestion on three of the top nets.
+The H is built from the bottom up over the branch buffers: they are cut at
+their median along the longer side of their box six times, or fewer for a
+group of at most five within 45 um (width plus height), and each group gets
+a tap at its centre. Each cut's point lies midway between the points of its
+two halves, so that its two arms are equally long. The points of the
+second and fourth cuts get a buffer, and the other cuts' points are branch
+points of their buffer's net, so every net of the H has four loads at the
+ends of equal arms. The spine joins the pin to the root of the H: straight
+down the west strip, which holds no macro, to the root's row, and straight
+east to the root, with a repeater at the corner and at most 180 um between
+repeaters, so that every spine net is one straight wire between two pins.
+Every buffer of the top goes to the nearest free point outside the macros
+and their halos. All clock cells are SLVT.
+
+The top nets are minimum width. The kit's extraction rules hold one width
+per layer, so a wider wire has the minimum wire's resistance there and only
+adds capacitance. They keep 96 nm from every other wire, which the rules do
+see as less coupling: with a neighbour on each side at that distance a wire
+has 0.096 fF/um on M6 and 0.113 fF/um on M7, where at the minimum spacing it
+has 0.217 and 0.246, and at 160 nm 0.075 and 0.089. The 96 nm rule takes
+three tracks of 64 nm, and 160 nm would take five for another fifth less
+capacitance. Two parallel minimum-width wires of one net would halve the
+resistance, but each carries a wire's capacitance and the router lays a
+net as one wire; they were not tried.
 
 A clock gate drives its own flops, with no buffer behind it. A gate whose
 flops spread over more than 24 flops or 28 um (width plus height of their
@@ -1030,87 +1055,134 @@ the leaf level.
 Budget
 ^^^^^^
 
-Each level's delay is taken from the kit's SS Liberty (SLVT, 40 ps input
-slew) at the load of its cells and wire, with the wire's resistance from
-the layer and width it runs on, and with the SDC's 5% late derate.
+``scripts/clock_budget.py`` derives the budget from the kit's SLVT SS
+Liberty and its extraction rules; its output follows. Every wire has the
+extraction rules' resistance, 11.88 ohm/um on M6 and 12.51 ohm/um on M7,
+and 83 ohm for the via stack from M1 to M7 at each pin. A cell's delay is
+the Liberty table's at the load of its wire and pins, a wire's the Elmore
+delay along the path to its farthest load, and the SDC's 5% late derate
+applies to both.
+
+A repeated wire, with the best spacing of repeaters (ps per 100 um at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - spacing to neighbours
+     - BUFx12f
+     - BUFx16f
+     - BUFx24
+   * - 32 nm, a neighbour on each side (0.231 fF/um)
+     - 50.9 (100 um apart)
+     - 52.1 (110 um)
+     - 55.3 (110 um)
+   * - 96 nm (0.104 fF/um)
+     - 32.5 (150 um)
+     - 33.7 (150 um)
+     - 36.4 (170 um)
+
+The BUFx24 has the same 2.3 fF input as the BUFx16f and BUFx12f but more
+delay of its own, so it pays only on loads above about 60 fF. The path from
+the pin to the farthest tap is about 430 um, which at 32.5 ps per 100 um
+needs three repeaters and about 140 ps; the H's three levels of four loads
+each add their own cells. With 96 nm spacing the levels come to:
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - load
-     - cell at SS
-     - wire (Elmore)
+     - cell
+     - its net
+     - cell + wire at SS
      - budget
-   * - port and pin driver
-     - trunk, 230 um x 0.16 fF/um and the centre buffer, 39 fF
-     - BUFx24 36 ps
-     -
-     - 40 ps
-   * - trunk and centre
-     - the H to four quadrants, 370 um, and four BUFx24, 69 fF
-     - BUFx24 43 ps
-     - 575 ohm x 21 fF, 12 ps
-     - 60 ps
-   * - quadrants
-     - 200 um to four or five taps, 44 fF, 50 ps input slew
-     - BUFx24 40 ps
-     - 290 ohm x 30 fF, 9 ps
-     - 55 ps
-   * - taps
-     - 10 BUFx16f and 100 um of M6 and M7, 40 fF
-     - BUFx24 36 ps
-     - 600 ohm x 10 fF, 6 ps
-     - 50 ps
-   * - branches
-     - 8 leaf drivers (up to 6 fF each) and 60 um of wire, 59 fF
-     - BUFx16f 40 ps
-     - 500 ohm x 10 fF, 5 ps
-     - 50 ps
-   * - leaf drivers
-     - 24 flops and their wire, 20 fF (the budget was derived for 48 flops
-       and 39 fF, and stands)
-     - ICGx8DC 37 ps, ICGx5 at 12 fF 34 ps, BUFx16f 34 ps
-     -
-     - 45 ps
-   * - leaf wires
-     - flop pins, 0.5 fF each
-     -
-     - 5 ps
-     - 10 ps
-   * - balancing
-     -
-     - delay buffers in front of early leaf drivers
-     -
+   * - pin driver
+     - BUFx12f
+     - 98 um to the corner
+     - 22.7 + 10.7 ps
      - 25 ps
+   * - spine
+     - BUFx12f at the corner, BUFx16f at the root
+     - 166 um to the root; the H, 316 um to four loads
+     - 25.6 + 25.3 + 38.2 ps
+     - 100 ps
+   * - H level 1
+     - BUFx16f
+     - the H's arms, 70 and 44 um; own H, 158 um, four loads
+     - 18.1 + 32.4 ps
+     - 50 ps
+   * - H level 2
+     - BUFx12f
+     - 80 um, four loads
+     - 7.4 + 25.1 ps
+     - 35 ps
+   * - taps
+     - BUFx24
+     - 60 um, four branch buffers
+     - 3.7 + 27.8 ps
+     - 35 ps
+   * - branches
+     - BUFx16f
+     - 8 leaf drivers within 50 um
+     - 3.5 + about 30 ps
+     - 35 ps
+   * - leaf drivers
+     - ICGx5, ICGx8DC, BUFx16f
+     - 24 flops and their wire, 20 fF
+     - 36.2 ps measured in release 1.1
+     - 37 ps
+   * - leaf wires
+     -
+     - flop pins, 0.5 fF each
+     - 1.5 ps measured in release 1.1
+     - 3 ps
+   * - total on the tree stage
+     -
+     -
+     - 316 ps
+     - 320 ps
    * - detailed routing
      -
      -
      -
-     - 15 ps
+     - 30 ps
    * - total
      -
      -
      -
      - 350 ps
 
-Each budget is the cell and wire delay times 1.05, rounded up to 5 ps. The
-quadrant level holds the Elmore delay of the H wire from the centre, which
-each quadrant sees through about 115 um.
+A level's figure runs from its input net to its output, as the tree stage
+measures it: the latest output arrival of the level's cells less that of
+the level before. Release 1.1's branch level, 39.7 ps, held its taps' nets
+of up to 130 um; with a tap for each four branch buffers the branch cell
+is given 35 ps. The cells were chosen on trials of the tree stage on global
+routes (``runs/cts-spine-h.rst``): a BUFx12f at the pin and at H level 2, and
+a BUFx16f at the root and at H level 1, gave the latest sink 10 ps earlier
+than BUFx24 throughout; the taps were 2 ps faster as BUFx24 than as
+BUFx16f.
 
 The skew budget of 80 ps is split into 45 ps for the balanced tree on
-global routes and 35 ps for what detailed routing adds.
+global routes and 35 ps for what detailed routing adds; the tree stage's
+balancing aims at 45 ps and must leave at most 50.
 
-The tree stage prints each level's latest output arrival on the global
-routes beside this budget (``clock level:`` lines), and the length of every
-top net on each layer (``clock route:`` lines).
+The tree stage estimates the top nets' wires with the extraction rules'
+resistance and, for M6 and M7, the capacitance that the rules give under
+the spacing rule, 0.096 and 0.113 fF/um, in place of the platform's 0.176
+and 0.147 for wires at any spacing. Its level report and balancing use
+that estimate; its timing repair uses the platform's, which M6 and M7
+signal wires at the minimum spacing also face. It prints each level's
+latest output arrival beside this budget (``clock level:`` lines), the
+length of every top net on each layer (``clock route:`` lines), and fails
+when a top net runs more than 20% and 10 um past its planned length (the
+sum of its arms) or the global router gives up a top net's rule
+(GRT-0273).
 
 Balancing and routing
 ^^^^^^^^^^^^^^^^^^^^^
 
 The global router keeps a clock net that feeds no register within the
-clock layers and fills them from the bottom. Only the top's nets (trunk,
-H and taps) are left as clock nets, and the clock layers are M6 and M7 in
+clock layers and fills them from the bottom. Only the top's nets (spine, H
+and taps) are left as clock nets, and the clock layers are M6 and M7 in
 the tree stage and in global routing, so the top runs there. Every other
 net of the tree is routed as a signal.
 
@@ -1147,14 +1219,12 @@ Routing
 ~~~~~~~
 
 Signals route on M2 to M7, and the top of the clock tree on M6 and M7.
-Global routing takes the kit's 25% off M2 to M5 and nothing off M6 and M7.
-Beside the 0.544 um straps the reduction left fewer than the four tracks
-that a 160 nm top net takes, the top nets overflowed on M6, and the router
-dropped a quadrant net's rule (GRT-0273) and spent over two hours against
-the overflow; without it the tree stage's database routes in about a
-minute with no overflow, with 19% of M6 and 2% of M7 in use. Global
-routing must end without overflow, or the stage
-stops before detailed routing. Slew, load, setup and hold are repaired once
+Global routing takes the kit's 25% off M2 to M5 and nothing off M6 and M7,
+where the top's spacing rule takes three tracks beside the 0.544 um straps;
+19% of M6 and 2% of M7 are in use. Release 1.1's 160 nm rule took four, and
+the router gave it up on a quadrant net (GRT-0273). Global routing must end
+without overflow and with every top net on its rule, or the stage stops
+before detailed routing; the tree and ECO stages fail on a lost rule too. Slew, load, setup and hold are repaired once
 more on the global routes, and the repaired database is kept (``7_grt``)
 so that detailed routing can start again from it. ASAP7's technology LEF
 has no antenna rules, so ``check_antennas`` must find nothing. The router's

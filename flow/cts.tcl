@@ -279,11 +279,8 @@ foreach part [split_items [sink_items $leaf_inputs] $branch_limit $branch_span] 
 puts "clock: [llength $leaf_inputs] leaf drivers behind [llength $branches] branch buffers"
 
 # TOP OF THE TREE
-# A BUFx24 beside the pin drives the trunk to the centre of the core. The
-# centre drives four quadrant buffers at the quarter points, and each of
-# them four taps, one for each 71 x 44 um tile. Every buffer of the top goes
-# to the nearest free point outside the macros and their halos, and every
-# branch buffer to its nearest tap.
+# Every buffer of the top goes to the nearest free point outside the macros
+# and their halos.
 set halo 2.0
 set clearance 1.0
 set macro_boxes {}
@@ -331,83 +328,162 @@ proc free_point {x y} {
   error "no free point near $x $y"
 }
 
-proc top_buffer {name x y input} {
-  set buffer [add_cell $::top_cell $name [free_point $x $y]]
+proc top_buffer {name x y input {cell ""}} {
+  if {$cell eq ""} {
+    set cell $::top_cell
+  }
+  set buffer [add_cell $cell $name [free_point $x $y]]
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect [new_net ${name}_net]
   return $buffer
 }
 
-set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set trunk_buffer [top_buffer clock_trunk_driver \
-  [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {[$pin_box yMin] / double($dbu)}] \
-  $clock_net]
-lassign $core_box x0 y0 x1 y1
-set quarter_x [expr {($x1 - $x0) / 4.0}]
-set quarter_y [expr {($y1 - $y0) / 4.0}]
-set centre_buffer [top_buffer clock_centre [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] \
-  [output_net $trunk_buffer]]
-set quadrants {}
+# The top is an H tree over the branch buffers, built from the bottom up
+# by halving (plan, Clock tree): the branch buffers are cut at their median
+# along the longer side of their box, six times, or fewer for a group of at
+# most five within 45 um (width plus height), and each group gets a tap at
+# its centre. Every cut's point lies midway between the points of its two
+# halves, so that its two arms are equally long. The points of the second
+# and fourth cuts get a buffer (H levels 1 and 2); the others are branch
+# points of their buffer's net, so that each net of the top is an H with
+# four loads. The root of the H is the last of a spine of repeaters from
+# the pin. Each level's cell is the one that the budget chose for its load.
+set top_cells [dict create root BUFx12f_ASAP7_75t_SL spine BUFx12f_ASAP7_75t_SL spine_last BUFx16f_ASAP7_75t_SL \
+  h1 BUFx16f_ASAP7_75t_SL h2 BUFx12f_ASAP7_75t_SL taps BUFx24_ASAP7_75t_SL]
+set tap_limit 5
+set tap_span 45.0
+set tap_depth 6
+set spine_length 180.0
+
+# Budget of each level at SS on the tree stage's global routes, in ps, with
+# the SDC's derates and the clock wire model below (plan, Clock tree,
+# Budget).
+set level_budgets [dict create root 25 spine 100 h1 50 h2 35 taps 35 branches 35 leaves 37 wires 3]
+
+proc span_of {items} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  return [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) \
+    + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($::dbu)}]
+}
+
+# A node is {x y items children}: a tap has items and no children.
+proc build_node {items {depth 0}} {
+  if {$depth >= $::tap_depth || ([llength $items] <= $::tap_limit && [span_of $items] <= $::tap_span)} {
+    lassign [centroid $items] x y
+    return [list $x $y $items {}]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set ordered [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half [expr {[llength $ordered] / 2}]
+  set a [build_node [lrange $ordered 0 $half-1] [expr {$depth + 1}]]
+  set b [build_node [lrange $ordered $half end] [expr {$depth + 1}]]
+  set x [expr {([lindex $a 0] + [lindex $b 0]) / 2}]
+  set y [expr {([lindex $a 1] + [lindex $b 1]) / 2}]
+  return [list $x $y {} [list $a $b]]
+}
+
+proc distance {x0 y0 x1 y1} {
+  return [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($::dbu)}]
+}
+
+# Buffers of the top by name: clock_h<level>_<n> and clock_tap_<n>. The
+# planned length of each top net (its arms, driver to loads through its
+# branch points) is kept for the route check.
+set top_levels [dict create]
 set taps {}
-foreach sx {-1 1} {
-  foreach sy {-1 1} {
-    set qx [expr {($x0 + $x1) / 2.0 + $sx * $quarter_x}]
-    set qy [expr {($y0 + $y1) / 2.0 + $sy * $quarter_y}]
-    set quadrant [top_buffer clock_quadrant_[llength $quadrants] $qx $qy [output_net $centre_buffer]]
-    lappend quadrants $quadrant
-    foreach tx {-1 1} {
-      foreach ty {-1 1} {
-        lappend taps [top_buffer clock_tap_[llength $taps] [expr {$qx + $tx * $quarter_x / 2.0}] \
-          [expr {$qy + $ty * $quarter_y / 2.0}] [output_net $quadrant]]
-      }
+set planned [dict create]
+proc lay_node {node net px py depth level} {
+  lassign $node x y items children
+  set name [$net getName]
+  if {![dict exists $::planned $name]} {
+    dict set ::planned $name 0.0
+  }
+  dict set ::planned $name [expr {[dict get $::planned $name] + [distance $px $py $x $y]}]
+  if {[llength $children] == 0} {
+    set tap [top_buffer clock_tap_[llength $::taps] [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}] $net \
+      [dict get $::top_cells taps]]
+    lappend ::taps $tap
+    foreach item $items {
+      set input [lindex $item 2]
+      $input disconnect
+      $input connect [output_net $tap]
     }
+    return
+  }
+  if {$depth >= 2 && $depth % 2 == 0} {
+    set count [expr {[dict exists $::top_levels $level] ? [llength [dict get $::top_levels $level]] : 0}]
+    set buffer [top_buffer clock_h${level}_$count [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}] $net \
+      [dict get $::top_cells h$level]]
+    dict lappend ::top_levels $level $buffer
+    set net [output_net $buffer]
+    incr level
+  }
+  foreach child $children {
+    lay_node $child $net $x $y [expr {$depth + 1}] $level
   }
 }
 
-foreach branch $branches {
-  lassign [centre_of $branch] bx by
-  set best {}
-  foreach tap $taps {
-    lassign [centre_of $tap] tx ty
-    set distance [expr {abs($bx - $tx) + abs($by - $ty)}]
-    if {$best eq {} || $distance < [lindex $best 0]} {
-      set best [list $distance $tap]
-    }
-  }
-  set input [$branch findITerm A]
-  $input disconnect
-  $input connect [output_net [lindex $best 1]]
-}
+set tree [build_node [sink_items [lmap branch $branches {$branch findITerm A}]]]
+lassign $tree root_x root_y
 
-# A tap takes at most ten branch buffers, and a tile with more gets a
-# second tap on the same quadrant. Every tap then moves to the centre of its
-# branch buffers.
-set tap_limit 10
-foreach tap $taps {
-  set loads [loads_of [output_net $tap]]
-  set parts [split_items [sink_items $loads] $tap_limit 1e9]
-  foreach part $parts {
-    if {$part eq [lindex $parts 0]} {
-      set target $tap
-    } else {
-      set target [top_buffer clock_tap_[llength $taps] 0 0 [[$tap findITerm A] getNet]]
-      lappend taps $target
-      foreach item $part {
-        [lindex $item 2] connect [output_net $target]
-      }
-    }
-    lassign [free_point {*}[lmap value [centroid $part] {expr {$value / double($dbu)}}]] x y
-    $target setLocation [expr {$x - [[$target getMaster] getWidth] / 2}] \
-      [expr {$y - [[$target getMaster] getHeight] / 2}]
+# SPINE
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [$pin_box yMin]
+set root_buffer [top_buffer clock_root [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}] $clock_net \
+  [dict get $top_cells root]]
+# The spine runs down the west strip to the root's row and then east to
+# the root, with a repeater at the corner and at most spine_length um
+# between repeaters on each leg, so that every spine net is one straight
+# two-pin wire. The last repeater sits at the root.
+set legs [list [list $pin_x $pin_y $pin_x $root_y] [list $pin_x $root_y $root_x $root_y]]
+set points {}
+foreach leg $legs {
+  lassign $leg lx0 ly0 lx1 ly1
+  set length [distance $lx0 $ly0 $lx1 $ly1]
+  if {$length < 1.0} {
+    continue
   }
+  set count [expr {int(ceil($length / $spine_length))}]
+  for {set step 1} {$step <= $count} {incr step} {
+    lappend points [list [expr {$lx0 + ($lx1 - $lx0) * $step / double($count)}] \
+      [expr {$ly0 + ($ly1 - $ly0) * $step / double($count)}]]
+  }
+}
+set spine {}
+set net [output_net $root_buffer]
+set previous [list $pin_x $pin_y]
+set total 0.0
+foreach point $points {
+  lassign $point x y
+  set length [distance {*}$previous $x $y]
+  set total [expr {$total + $length}]
+  dict set planned [$net getName] $length
+  set last [expr {$point eq [lindex $points end]}]
+  set buffer [top_buffer clock_spine_[llength $spine] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $net \
+    [dict get $top_cells [expr {$last ? "spine_last" : "spine"}]]]
+  lappend spine $buffer
+  set net [output_net $buffer]
+  set previous $point
+}
+lassign [centre_of [lindex $spine end]] cx cy
+lay_node $tree $net $cx $cy 0 1
+set h_buffers [concat {*}[dict values $top_levels]]
+puts "clock: spine of [llength $spine] repeaters over [format %.1f $total] um"
+dict for {level buffers} $top_levels {
+  puts "clock: H level $level, [llength $buffers] buffers"
 }
 foreach tap $taps {
   puts [format "clock: %s at %.1f %.1f um, %d branch buffers" [$tap getName] \
     {*}[lmap value [centre_of $tap] {expr {$value / double($dbu)}}] [llength [loads_of [output_net $tap]]]]
 }
-set top_buffers [concat [list $trunk_buffer $centre_buffer] $quadrants $taps]
+set top_buffers [concat [list $root_buffer] $spine $h_buffers $taps]
 if {[llength [loads_of $clock_net]] != 1} {
-  error "core_clk still drives [llength [loads_of $clock_net]] pins besides the trunk"
+  error "core_clk still drives [llength [loads_of $clock_net]] pins besides the root"
 }
 
 # RING CLOCK
@@ -445,10 +521,14 @@ global_connect
 # The global router keeps a clock net that feeds no register within the
 # clock layers and fills them from the bottom. Only the top's nets stay
 # clock nets, so that they alone run on M6 and M7, and every other net of
-# the tree is routed as a signal. The trunk and the H are 160 nm wide, the
-# first legal width above the minimum (M6.W.3, M7.W.3), at the layers' own
-# wide-wire spacing. Extra spacing cost the router so many tracks that it
-# dropped the rule under congestion.
+# the tree is routed as a signal. The top nets are minimum width: the
+# kit's extraction rules hold one width per layer and give a wider wire the
+# minimum wire's resistance, so width would only add capacitance. They keep
+# 96 nm from every other wire, which the rules do see: the coupling to a
+# neighbour at that distance is a fifth of that at the minimum 32 nm, and a
+# wire with a neighbour on each side has 0.096 fF/um on M6 and 0.113 fF/um
+# on M7 in place of 0.217 and 0.246 (plan, Clock tree, Budget). The rule
+# takes three 64 nm tracks.
 set top_nets [lmap buffer $top_buffers {output_net $buffer}]
 lappend top_nets $clock_net
 set signal_nets 0
@@ -461,13 +541,35 @@ foreach net [$block getNets] {
 foreach net $top_nets {
   $net setSigType CLOCK
 }
-create_ndr -name clock_top -width {M6 0.160 M7 0.160}
-foreach buffer [concat [list $trunk_buffer $centre_buffer] $quadrants] {
+create_ndr -name clock_top -spacing {M6 0.096 M7 0.096}
+set ndr_buffers [concat [list $root_buffer] $spine $h_buffers $taps]
+foreach buffer $ndr_buffers {
   assign_ndr -ndr clock_top -net [[output_net $buffer] getName]
 }
 set clock_layers M6-M7
 set_routing_layers -signal $signal_layers -clock $clock_layers
 puts "clock: [llength $top_nets] top nets on $clock_layers, $signal_nets tree nets routed as signals"
+
+# CLOCK PARASITICS
+# The top nets are minimum width, so the layers' resistance per um is the
+# extraction rules' (M6 11.88, M7 12.51 ohm/um; the platform's estimate has
+# 11.86 and 12.53). Their spacing rule keeps every neighbour 96 nm away, and
+# at that distance the rules give at most 0.096 fF/um on M6 and 0.113 on
+# M7, against the platform's 0.176 and 0.147 for wires at any spacing. The
+# tree's levels are reported and balanced with these values on M6 and M7
+# (clock_parasitics); timing repair, which M6 and M7 signal wires at the
+# minimum spacing also face, runs with the platform's (signal_parasitics).
+# The plan derives both (Clock tree, Budget).
+proc clock_parasitics {} {
+  set_layer_rc -layer M6 -resistance 1.18795E-02 -capacitance 0.096
+  set_layer_rc -layer M7 -resistance 1.25095E-02 -capacitance 0.113
+  estimate_parasitics -global_routing
+}
+
+proc signal_parasitics {} {
+  source $::rc_file
+  estimate_parasitics -global_routing
+}
 
 # GLOBAL ROUTE
 # CTS_TOP_DB names a database to write here, with the tree laid out and not
@@ -478,17 +580,15 @@ if {[info exists ::env(CTS_TOP_DB)]} {
 }
 set ::clock_tree_built 1
 read_constraints
-# M6 and M7 keep their full capacity. Beside the 0.544 um straps the kit's
-# 25% reduction left fewer than the four tracks that a 160 nm top net takes,
-# and with it the top nets overflowed on M6 (272 gcells); the router then
-# dropped a quadrant net's rule (GRT-0273) and spent over two hours against
-# the overflow. Without it the same database routes in about a minute with no
-# overflow, at 19% of M6 and 2% of M7 in use. The rounds against overflow
-# stay bounded, since this route only gives the tree's balancing and repair
-# their parasitics; the global route stage routes without overflow or stops.
+# M6 and M7 keep their full capacity, for the tracks that the top's
+# spacing rule takes beside the 0.544 um straps; 19% of M6 and 2% of M7 are
+# in use. The router gives up a net's rule (GRT-0273) when it cannot remove
+# its overflow otherwise, which the stage does not accept (Makefile): with
+# ten rounds against overflow it gave up a tap's rule in one trial of the
+# tree, so the rounds are fifty, as in the global route stage.
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.0
-global_route -allow_congestion -congestion_iterations 10 -verbose \
+global_route -allow_congestion -congestion_iterations 50 -verbose \
   -congestion_report_file $report_dir/6_cts.congestion.rpt
 estimate_parasitics -global_routing
 
@@ -516,13 +616,14 @@ proc report_levels {} {
       dict set drivers $inst 1
     }
   }
-  set levels [list \
-    [list "pin driver" 40 [list $::trunk_buffer]] \
-    [list "trunk and centre" 60 [list $::centre_buffer]] \
-    [list "quadrants" 55 $::quadrants] \
-    [list "taps" 50 $::taps] \
-    [list "branches" 50 $::branches] \
-    [list "leaf drivers" 45 [dict keys $drivers]]]
+  set levels [list [list "pin driver" [dict get $::level_budgets root] [list $::root_buffer]] \
+    [list "spine" [dict get $::level_budgets spine] $::spine]]
+  dict for {level buffers} $::top_levels {
+    lappend levels [list "H level $level" [dict get $::level_budgets h$level] $buffers]
+  }
+  lappend levels [list "taps" [dict get $::level_budgets taps] $::taps] \
+    [list "branches" [dict get $::level_budgets branches] $::branches] \
+    [list "leaf drivers" [dict get $::level_budgets leaves] [dict keys $drivers]]
   set previous 0.0
   foreach level $levels {
     lassign $level name budget cells
@@ -543,7 +644,34 @@ proc report_levels {} {
   set low [tcl::mathfunc::min {*}$arrivals]
   set high [tcl::mathfunc::max {*}$arrivals]
   puts [format "clock level: %-16s budget %5.1f ps, measured %5.1f ps (sinks %6.1f to %6.1f ps, skew %.1f)" \
-    "leaf wires" 10 [expr {$high - $previous}] $low $high [expr {$high - $low}]]
+    "leaf wires" [dict get $::level_budgets wires] [expr {$high - $previous}] $low $high [expr {$high - $low}]]
+}
+
+# Every net of the top stays within 20% and 10 um of its planned length:
+# the sum of its arms from the driver through its branch points.
+proc route_length {net} {
+  set total 0
+  foreach length [grt::route_layer_lengths $net] {
+    if {$length ne {}} {
+      incr total $length
+    }
+  }
+  return [expr {$total / double($::dbu)}]
+}
+
+proc check_top_routes {} {
+  set failed {}
+  dict for {name length} $::planned {
+    set routed [route_length [[ord::get_db_block] findNet $name]]
+    set limit [expr {1.2 * $length + 10.0}]
+    if {$routed > $limit} {
+      lappend failed [format "%s %.1f um (planned %.1f, limit %.1f)" $name $routed $length $limit]
+    }
+  }
+  puts "clock route check: [dict size $::planned] top nets, [llength $failed] past their planned length"
+  if {[llength $failed] > 0} {
+    error "top nets past their planned length: [join $failed {; }]"
+  }
 }
 
 proc report_top_routes {} {
@@ -556,12 +684,22 @@ proc report_top_routes {} {
         lappend parts [format "%s %.1f" [$layer getName] [expr {$length / double($::dbu)}]]
       }
     }
-    set rule [expr {[$net getNonDefaultRule] eq "NULL" ? "minimum width" : "160 nm"}]
+    set rule [expr {[$net getNonDefaultRule] eq "NULL" ? "minimum width" : "minimum width, 96 nm spacing"}]
     puts "clock route: [$net getName] ($rule) [join $parts {, }] um"
   }
 }
 report_top_routes
+check_top_routes
+if {[info exists ::env(CTS_TRIAL)]} {
+  puts "clock levels on the platform's wire model:"
+  report_levels
+}
+clock_parasitics
 report_levels
+if {[info exists ::env(CTS_TRIAL)]} {
+  write_db $::env(CTS_TRIAL)
+  exit 0
+}
 # BALANCING
 # Balanced on the global routes. Each round puts BUFx4f buffers in front of
 # the leaf drivers of branches that start more than 45 ps ahead of the latest
@@ -640,7 +778,7 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   detailed_placement
   global_route -end_incremental
-  estimate_parasitics -global_routing
+  clock_parasitics
 }
 puts "clock: $added delay buffers in front of leaf drivers"
 report_levels
@@ -654,7 +792,7 @@ report_levels
 # routes' parasitics are taken again.
 read_constraints
 estimate_parasitics -placement
-estimate_parasitics -global_routing
+signal_parasitics
 set hold_margin 10
 
 proc cell_totals {} {
@@ -699,19 +837,21 @@ check_placement -verbose
 global_connect
 
 # REPORTS
-# The global routes' parasitics are kept beside the database for the clock
-# report.
-estimate_parasitics -global_routing -spef_file $design_dir/6_cts.spef
+# Timing on the platform's wire model. The global routes' parasitics with
+# the clock wire model are kept beside the database for the clock report.
+signal_parasitics
 set timing_report $report_dir/6_cts.timing.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack \
   -fields {slew capacitance input_pin fanout} -digits 1 > $timing_report
 report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -digits 1 >> $timing_report
-report_top_routes
-report_levels
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+clock_parasitics
+estimate_parasitics -global_routing -spef_file $design_dir/6_cts.spef
+report_top_routes
+report_levels
 report_design_area
 
 set cells 0

@@ -7,14 +7,15 @@ set dbu [$block getDbUnitsPerMicron]
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 
 # The tree stage leaves only the top of the core_clk tree as clock nets, and
-# they must keep to M6 and M7, where their wide rule applies.
+# they must keep to M6 and M7, where their spacing rule applies.
 set_routing_layers -signal $signal_layers -clock M6-M7
 
 # GLOBAL ROUTE
-# The kit's 25% reduction on M2 to M5, and none on M6 and M7, where it took
-# the gcells beside the straps below the four tracks of a 160 nm top net
-# (flow/cts.tcl). A global route that cannot remove its overflow stops the
-# stage here, before any detailed routing.
+# The kit's 25% reduction on M2 to M5, and none on M6 and M7, where the
+# top's spacing rule takes three tracks beside the straps (flow/cts.tcl). A
+# global route that cannot remove its overflow stops the stage here, before
+# any detailed routing, and so does one that gives up a top net's rule
+# (GRT-0273, Makefile).
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.0
 global_route -congestion_report_file $report_dir/7_route.congestion.rpt -verbose
