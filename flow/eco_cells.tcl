@@ -39,8 +39,38 @@ uplevel #0 [list source $flow_root/constraints/shift.sdc]
 unset_case_analysis [get_ports scan_en]
 set shift_hold [list [worst_slack min fast] [worst_slack min slow]]
 read_constraints
-puts "eco need: func hold FF/SS $func_hold, shift hold FF/SS $shift_hold, slew and load misses $misses"
-set needed [expr {$misses > 0}]
+# CLOCK PIN SLEW
+# Sign-off and the clock report allow 60 ps of slew at a clock pin at TT.
+# In release 1.2's route one clock gate's pin, at the far end of its
+# branch's net, had 68.0 ps at SS and 62.9 ps at TT after the route, where
+# the next had 45.5 ps at SS. A leaf driver whose clock pin has more than
+# 55 ps at SS on the routed database gets a branch buffer of its own: a
+# BUFx16f beside it on its branch's input net, which then drives that pin
+# alone, at the branch level.
+set clock_slew_limit 55.0
+proc clock_slew_misses {} {
+  set misses {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^clock_branch_[0-9]+$} [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin slew_max] > $::clock_slew_limit} {
+        lappend misses [list $iterm $inst]
+      }
+    }
+  }
+  return $misses
+}
+set clock_misses [clock_slew_misses]
+puts "eco need: func hold FF/SS $func_hold, shift hold FF/SS $shift_hold, slew and load misses $misses,\
+  clock pins over $clock_slew_limit ps at SS [llength $clock_misses]"
+set needed [expr {$misses + [llength $clock_misses] > 0}]
 foreach slack [concat $func_hold $shift_hold] {
   if {$slack eq "INF"} {
     error "eco need: a hold figure has no path"
@@ -74,10 +104,38 @@ global_route -start_incremental
 # original's enables), and 81 test enable pins of the Gram memories' gates
 # had up to 645 ps of slew at SS. Their case analysis is lifted while the
 # design is repaired.
+#
+# The margin is 10%: after the full route of release 1.2's first ECO, a
+# test enable pin that the route stage's extraction had at 300.4 ps came
+# out at 320.1 ps against 320 ps.
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
+repair_design -slew_margin 10
 read_constraints
 report_eco_timing "after repair_design, func"
+
+set branch_count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_branch_([0-9]+)$} [$inst getName] match index]} {
+    set branch_count [expr {max($branch_count, $index + 1)}]
+  }
+}
+foreach miss $clock_misses {
+  lassign $miss iterm branch
+  set name clock_branch_$branch_count
+  incr branch_count
+  set master [[ord::get_db] findMaster [[$branch getMaster] getName]]
+  set buffer [odb::dbInst_create $block $master $name]
+  lassign [[$iterm getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType SIGNAL
+  [$buffer findITerm A] connect [[$branch findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm disconnect
+  $iterm connect $net
+  puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] gets branch buffer $name"
+}
 
 # HOLD
 # Func hold at the fast corner, then shift hold with scan_en free as in the
