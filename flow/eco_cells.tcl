@@ -107,9 +107,13 @@ global_route -start_incremental
 #
 # The margin is 10%: after the full route of release 1.2's first ECO, a
 # test enable pin that the route stage's extraction had at 300.4 ps came
-# out at 320.1 ps against 320 ps.
+# out at 320.1 ps against 320 ps. The HB delay cells, which hold repair
+# needs, are barred here: with the margin repair_design took HB1xp67 as
+# wire buffers, and one drove 364 ps of slew after the route.
 unset_case_analysis [get_ports {test_mode scan_en}]
+set_dont_use $hold_cells
 repair_design -slew_margin 10
+unset_dont_use $hold_cells
 read_constraints
 report_eco_timing "after repair_design, func"
 
