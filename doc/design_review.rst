@@ -90,27 +90,28 @@ assertion or flow run that covers it. Bench runs are named by their
        below the root, no deliberate macro offset, 280 ps tree budget.
      - own clock script (``make clock-report``) at both corners after the
        tree and after routing, with clock-pin slew at TT and the port
-       registers' distance from the mean; sign-off ``clocks``. The tree is
-       now laid out by levels with a 160 nm top on M6 and M7 (run records
-       *Clock tree on the 0.544 um grid* and *Clock tree after detailed
-       routing*): 278.8 ps and 43.9 ps at SS on the tree stage's global
-       routes, but 383.2 ps and 84.1 ps after routing and extraction, since
-       the kit's extraction rules give the wide wire the minimum wire's
-       resistance; sign-off's ``clocks`` check passes (clock slew 34.5 ps,
-       port skew 30.3 ps), and the insertion limit stays open (372.2 ps and
-       81.6 ps at SS on the final database of release 1.1, whose ECO
-       routes every net again)
+       registers' distance from the mean; sign-off ``clocks``. Release 1.2
+       lays out a spine and an H of four-load nets on minimum-width top nets
+       with a 96 nm spacing rule, balanced on an estimate with the
+       extraction rules' resistance (run records *Clock tree of release
+       1.1: the tree stage's estimate against the extraction* and *Clock
+       tree of release 1.2*): 308.6 ps and 42.7 ps at SS on the tree
+       stage's global routes, 332.2 ps and 51.8 ps at SS and 240.3 ps and
+       39.9 ps at FF on the final database, clock slew 37.2 ps at TT;
+       sign-off's ``clocks`` check passes (clock slew 34.8 ps, port skew
+       20.9 ps)
    * - DR-10
      - About 1,550 macro inputs each need a hold buffer at the fast corner
        and scan shift adds more, so 2,000 hold cells are too few.
      - serious
      - Budget of about 5,000 hold cells, pin channels sized for two HB4
        cells per input, launching registers on the macro's clock leaf.
-     - fast-corner hold in sign-off, hold cell count in ``runs/`` (3,647
-       after the tree, 6,581 cells of 671.8 um2 in the final database after
-       the final ECO's hold repair with 15 ps of margin, the full route
-       after it and one flop swapped to RVT for hold, run record *ECO with
-       new cells on the routed database*, runs 6 and 7, and
+     - fast-corner hold in sign-off, hold cell count in ``runs/``: release
+       1.2 has 3,291 after the tree and 6,479 cells of 661.4 um2 in the
+       final database (release 1.1: 3,647 and 6,581), above the budget,
+       since the ECO's hold repair with 15 ps of margin after the route adds
+       about 2,950, mostly in front of macro inputs whose hold does not
+       depend on the flops' skew (run record *Release 1.2*, and
        ``runs/runs.csv``)
    * - DR-11
      - Straps at a 10 um pitch drop 19 to 24 mV against 21 mV, and wider

@@ -8,7 +8,7 @@ list, stream formats and registers of ``interface.rst``. Figures marked as
 estimates rest on the typical-only views of the SRAM macros.
 
 The block is not signed off yet. Every figure below that comes from a run
-names it, and `Figures of release 1.1`_ collects the measured ones in one
+names it, and `Figures of release 1.2`_ collects the measured ones in one
 place, so that a later release changes only that table. The open items are
 listed in `Open items`_.
 
@@ -90,18 +90,18 @@ among the ring pins, beside the ring node.
 Clocks
 ------
 
-``core_clk`` enters at the north-west corner. A BUFx24 beside the pin
-drives one wide M6 and M7 trunk to the root of the tree near the centre of
-the sinks, and the tree reaches every flop and the 19 macro clock pins
+``core_clk`` enters at the north-west corner. A BUFx12f beside the pin
+drives a spine of repeaters on M6 and M7 to the root of an H near the
+centre of the sinks, and the tree reaches every flop and the 19 macro clock pins
 (``plan.rst``, Clock tree). ``ring_clk`` enters on the south edge and has a
 small tree of its own. The chip delivers both clocks to the pins and must
 allow for the block's own insertion delay behind them.
 
 The targets are an insertion delay of at most 350 ps and a skew of at most
-80 ps over every ``core_clk`` sink, at SS and at FF. Release 1.1 misses
-both at SS (`Figures of release 1.1`_), so integration should plan with
-about 372 ps at SS and 289 ps at FF to the latest sink, and with a mean
-arrival of about 306 ps at SS, from which the port budgets count
+80 ps over every ``core_clk`` sink, at SS and at FF. Release 1.2 meets
+both (`Figures of release 1.2`_): integration should plan with about
+332 ps at SS and 240 ps at FF to the latest sink, and with a mean arrival
+of about 282 ps at SS, from which the port budgets count
 (`Timing budgets`_). The timing models carry the tree as the clock path of
 each register, so the chip's STA sees these figures without further input.
 The clock report covers ``core_clk`` only. For ``ring_clk`` only the
@@ -240,7 +240,8 @@ flops. The flow writes each chain's flops in order to
 ``build/det_slice/chains.txt`` beside the placed database. The lengths above
 are those of the first pass (``make scan-sim``, ``runs/full-pass.rst``);
 on release 1.0 all 17 chains shift in a run of 1,238 cycles
-(``runs/release-1.0.rst``); release 1.1 is in ``runs/release-1.1.rst``.
+(``runs/release-1.0.rst``); releases 1.1 and 1.2 are in ``runs/release-1.1.rst`` and
+``runs/release-1.2.rst``.
 ``test_mode`` holds every SRAM's chip and write enables low, so the SRAMs
 keep their contents through shift and are not tested by scan.
 
@@ -262,8 +263,8 @@ every point, and nothing above M7 is available for it inside the block.
 The block's own static drop, from the feed points to the cell pins, is
 held to 3% of the supply by its limits. The drops add, so this is the
 block's share of the chip's budget, and the chip budgets its own path to
-the feed points for its total allowance less 3%. Release 1.1 uses 2.26%
-(15.8 mV) of it (`Figures of release 1.1`_).
+the feed points for its total allowance less 3%. Release 1.2 uses 2.25%
+(15.8 mV) of it (`Figures of release 1.2`_).
 
 For drop analysis the macros are assumed to draw 3 mW per 256x64, 5 mW per
 256x128 and 1.5 mW per register file, 54 mW in all for the 17 macros. These
@@ -474,12 +475,12 @@ database and compared its output with the kit:
 
 Every other line is the kit's own.
 
-Figures of release 1.1
+Figures of release 1.2
 ----------------------
 
-These come from release 1.1 (commit ``f78ce1f``): ``make signoff`` on a
+These come from release 1.2 (commit ``035446f``): ``make signoff`` on a
 clean clone of that commit and ``signoff run --release`` on the same
-database (``runs/release-1.1.rst``, ``runs/signoff.csv``), and ``make
+database (``runs/release-1.2.rst``, ``runs/signoff.csv``), and ``make
 reports`` on the same database (``runs/reports-excerpt.rst``).
 
 .. list-table::
@@ -487,47 +488,47 @@ reports`` on the same database (``runs/reports-excerpt.rst``).
 
    * - figure
      - target
-     - release 1.1
+     - release 1.2
      - run
    * - ``core_clk`` insertion delay, SS and FF
      - 350 ps
-     - 372.2 ps and 288.9 ps
+     - 332.2 ps and 240.3 ps
      - ``make clock-report`` in ``make signoff``
    * - ``core_clk`` skew, SS and FF
      - 80 ps
-     - 81.6 ps and 72.1 ps
+     - 51.8 ps and 39.9 ps
      - ``make clock-report`` in ``make signoff``
    * - ``core_clk`` mean arrival (sign-off), SS
      -
-     - 305.6 ps
+     - 282.3 ps
      - ``make signoff``
    * - ``core_clk`` port skew, worst corner
      - 50 ps
-     - 29.3 ps
+     - 20.9 ps
      - ``make signoff``
    * - clock-pin slew at TT
      - 60 ps
-     - 32.9 ps
+     - 34.8 ps
      - ``make signoff``
    * - setup WNS, ``func``, SS
      - 0 ps
-     - +0.31 ps
+     - +0.21 ps
      - ``make signoff``, ``make reports``
    * - hold WNS, ``func``, FF
      - 0 ps
-     - +5.3 ps
+     - +7.2 ps
      - ``make signoff``, ``make reports``
    * - setup WNS, ``shift``, SS
      - 0 ps
-     - +600.3 ps
+     - +593.0 ps
      - ``make signoff``
    * - hold WNS, ``shift``, FF
      - 0 ps
-     - +5.3 ps
+     - +7.2 ps
      - ``make signoff``
    * - static drop, TT, workload
      - 21 mV (3%)
-     - 15.8 mV (2.26%)
+     - 15.8 mV (2.25%)
      - ``make signoff``
    * - static drop VDD, VSS, SS, default activity
      - 18.9 mV (3%)
@@ -535,23 +536,21 @@ reports`` on the same database (``runs/reports-excerpt.rst``).
      - ``make reports``
    * - static drop VDD, VSS, FF, default activity
      - 23.1 mV (3%)
-     - 5.53 mV (0.72%), 9.86 mV (1.28%)
+     - 5.53 mV (0.72%), 9.87 mV (1.28%)
      - ``make reports``
    * - power, workload at TT
      -
-     - 146.2 mW
+     - 146.4 mW
      - ``make signoff``
 
 Open items
 ----------
 
-Each open item stands in ``signoff/pending`` with its figure. Those that
-reach integration are:
+The open item stands in ``signoff/pending`` with its figure. It is
+the one that reaches integration:
 
-- insertion delay and skew of ``core_clk`` at SS above their targets
-  (372.2 ps and 81.6 ps), which change the latency that the chip sees,
 - the loss of three projection sweeps for a weak user, which does not
   change the interface.
 
-Sign-off's full run and its release run on release 1.1 both end in
+Sign-off's full run and its release run on release 1.2 both end in
 SIGNOFF PASS.

@@ -105,3 +105,8 @@ single-width extraction needs a top whose levels each drive a small,
 nearby load (a binary H with repeaters, about 30 ps a stage over the
 460 um from the pin to the far corner), and balancing on an estimate that
 uses the extraction's resistance. Neither was built.
+
+Release 1.2 built such a tree: a spine and an H of four-load nets on
+minimum-width wires with a spacing rule, balanced on an estimate with the
+extraction rules' resistance (``runs/cts-estimate.rst``,
+``runs/cts-spine-h.rst``).

@@ -276,3 +276,39 @@ the flop of ``wd_in[73]`` to RVT for hold, which gave +5.3 ps of hold at
 FF. The ECO became a make stage of its own (``make eco``, ``flow/eco.tcl``,
 output ``8_eco_route.odb``), so that a change to the swaps reruns only the
 final stage.
+
+ECO on release 1.2's tree
+-------------------------
+
+Release 1.2's tree (``runs/cts-spine-h.rst``) through the global route
+and route stages of commit ``67678e3`` (12 threads): 0 router markers,
+setup -8.0 ps at SS and hold -3.6 ps at FF on the route stage's
+extraction, and every ``core_clk`` figure within its limit at SS and FF
+(334.4 ps of insertion, 55.0 ps of skew at SS). The ECO stage then ran
+three times, each on that route:
+
+- Run 8 (commit ``67678e3``, the ECO of release 1.1): 2,990 cells added
+  (305.8 um2), 0 markers after the full route (30.6 min). Final: setup
+  +4.5 ps at SS, hold +6.4 ps at FF, but one pin over the slew limit, a
+  test-enable pin of the scan-enable tree at 320.11 ps against 320 ps (the
+  route stage's extraction had it at 300.4 ps, and its driver was already
+  SLVT), and one clock gate's clock pin at 62.9 ps of slew at TT against
+  60 ps (68.0 ps at SS), at the far end of its branch's 40 um net, whose
+  route ran through 27 resistors; the next clock pin had 45.5 ps at SS.
+  A BUFx24 in place of the branch's BUFx16f gave that pin 61.4 ps in a
+  trial session, since the wire dominates.
+- Run 9 (commit ``c33d9bc``): ``repair_design`` with 10% of slew margin,
+  and a leaf driver whose clock pin exceeds 55 ps at SS on the routed
+  database gets a branch buffer of its own on its branch's input net (one
+  clock gate). The clock report then passed on the final database
+  (331.7 ps and 51.3 ps at SS, 239.9 ps and 39.7 ps at FF, 37.2 ps of
+  clock slew at TT), and setup was +0.5 ps at SS and hold +5.5 ps at FF,
+  but two pins were over the slew limit: ``repair_design`` had taken the
+  HB1xp67 delay cell, which hold repair frees, as a wire buffer, and one
+  drove 364.4 ps after the route.
+- Run 10 (commit ``035446f``): the HB cells are barred while
+  ``repair_design`` runs. 2,995 cells added (306.8 um2), 0 markers after
+  the full route (31.9 min, first attempt); final: setup +0.21 ps at SS,
+  hold +7.2 ps at FF (func) and +8.1 ps (shift), no pin over its slew or
+  load limit after two setup swaps and three slew swaps; 6,479 hold cells
+  (661.4 um2). This is release 1.2 (``runs/release-1.2.rst``).

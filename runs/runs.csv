@@ -24,3 +24,13 @@ eco-final-4,96389,8_final,-15.4,not recorded,5.1,0,0 markers,not recorded,2845 (
 eco-final-5,96389,8_final,0.1,not recorded,-2.7,0,0 markers,not recorded,2767 (ECO),282.6 (ECO),eco-route.rst
 eco-final-6,96389,8_final,0.30,0.0,-1.7,0,0 markers,not recorded,2795 (ECO),285.8 (ECO),eco-route.rst
 eco-final-7,96389,8_final,0.30,0.0,5.3,0,0 markers,not recorded,2795 (ECO),285.8 (ECO),eco-route.rst
+cts-trial-5,96389,6_cts trial (before balancing),not run,not run,not run,0 (GRT-0273),not run,not recorded,not run,not run,cts-spine-h.rst
+cts-trial-7,96389,6_cts trial (route check failed),not run,not run,not run,0,not run,not recorded,not run,not run,cts-spine-h.rst
+cts-trial-13,96389,6_cts trial (before balancing),not run,not run,not run,0,not run,not recorded,not run,not run,cts-spine-h.rst
+cts-trial-16,96389,6_cts trial (before balancing),not run,not run,not run,0,not run,not recorded,not run,not run,cts-spine-h.rst
+cts-spine-h,96389,6_cts,-1.7,-3.0,-17.2,0,not run,29036,3291,335.9,cts-spine-h.rst
+grt-spine-h,96389,7_grt,-1.6,-2.4,9.5,0,not run,29106,not recorded,not recorded,eco-route.rst
+route-spine-h,96389,7_route,-8.0,-8.0,-3.6,0,0 markers,not recorded,not recorded,not recorded,eco-route.rst
+eco-final-8,96389,8_final,4.5,0.0,6.4,0,0 markers,not recorded,2990 (ECO),305.8 (ECO),eco-route.rst
+eco-final-9,96389,8_final,0.5,0.0,5.5,0,0 markers,not recorded,2997 (ECO),306.6 (ECO),eco-route.rst
+eco-final-10,96389,8_final,0.21,0.0,7.2,0,0 markers,16179,6479 (2995 by the ECO),661.4,release-1.2.rst

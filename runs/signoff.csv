@@ -1,17 +1,17 @@
 name,figure,value
 det_slice,bench_lanes,8
 det_slice,bench_subcarrier_cycles,70
-det_slice,cell_area_um2,16191.5
+det_slice,cell_area_um2,16178.7
 det_slice,core_area_um2,49888.7
 det_slice,die_area_um2,50041.5
 det_slice,excepted_endpoints,472
 det_slice,exceptions,16
-det_slice,hold_slack_ns,0.005308
+det_slice,hold_slack_ns,0.007179
 det_slice,lane_cycles,560
 det_slice,max_delays_ns,1
 det_slice,period_ns,1
-det_slice,power_mw,146.175
-det_slice,setup_slack_ns,0.000305
+det_slice,power_mw,146.405
+det_slice,setup_slack_ns,0.000215
 det_slice,synth_cells,96372
 det_slice,timed_endpoints,68629
-det_slice,wire_length_um,888858
+det_slice,wire_length_um,882534

@@ -10,20 +10,19 @@ metal stack (M1 to M7), with 17 SRAM macros.
 
 ![routed layout](runs/det_slice_route.png)
 
-**Release 1.1, signed off by sign-off's run; two own targets open.**
-Release 1.1 is commit `f78ce1f`. Its figures come from `make signoff
+**Release 1.2, signed off by sign-off's run; one own target open.**
+Release 1.2 is commit `035446f`. Its figures come from `make signoff
 SIGNOFF_FLAGS=--record` on a clean clone of that commit and from `signoff
 run signoff/det_slice.toml --release` on the same database
-(`runs/release-1.1.rst`, `runs/signoff.csv`). Both end in SIGNOFF PASS
+(`runs/release-1.2.rst`, `runs/signoff.csv`). Both end in SIGNOFF PASS
 (27 and 28 checks pass; lock, frozen, antenna, rebuilt, levels and faults
-have nothing to judge, and lock passes in the workspace). The project's
-own clock report fails on the insertion delay and skew at SS (372.2 ps
-and 81.6 ps against 350 and 80 ps), and the weak-user loss of the
-algorithm stays open.
+have nothing to judge). The project's own checks all pass, the clock
+report included (332.2 ps of insertion and 51.8 ps of skew at SS). The
+weak-user loss of the algorithm stays open.
 
 ## Targets and measured results
 
-Figures come from release 1.1 (commit `f78ce1f`) unless the last column
+Figures come from release 1.2 (commit `035446f`) unless the last column
 names another run (records in `runs/`).
 
 | target | limit | measured | run |
@@ -31,23 +30,23 @@ names another run (records in `runs/`).
 | throughput, cycles x lanes per subcarrier-symbol | at most 576 | 70 x 8 = 560 | bench `+test=workload` |
 | lanes | 6 to 8 | 8 | bench `+test=workload` |
 | bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass (99.5% lines, 97.7% branches, all mutants killed) | `make signoff` |
-| setup at SS and hold at every corner, func and shift, final | 0 ps | setup +0.31 ps, hold +5.3 ps (FF); shift setup +600.3 ps, hold +5.3 ps | `make signoff` |
-| setup and hold on global routes, with the real tree | close to 0 | setup -0.9 ps, hold +3.9 ps | `make grt`, `runs/cts-capacity.rst` |
+| setup at SS and hold at every corner, func and shift, final | 0 ps | setup +0.21 ps, hold +7.2 ps (FF); shift setup +593.0 ps, hold +7.2 ps | `make signoff` |
+| setup and hold on global routes, with the real tree | close to 0 | setup -1.6 ps, hold +9.5 ps | `make grt`, `runs/eco-route.rst` |
 | detailed route | no violations | 0 router markers; sign-off's routing check passes | `make signoff`, `runs/eco-route.rst` |
 | DRC and LVS | no marker beyond a stock block's; every net connected | pass | `make signoff` |
-| clock insertion and skew over every core_clk sink | 350 ps, 80 ps | final: 372.2 ps and 81.6 ps at SS (open), 288.9 ps and 72.1 ps at FF; tree stage on global routes 278.8 and 43.9 ps at SS | `make clock-report`, `runs/cts-routed.rst` |
-| clock port skew and clock slew | 50 ps, 60 ps | 29.3 ps; 32.9 ps at TT | `make signoff` |
+| clock insertion and skew over every core_clk sink | 350 ps, 80 ps | final: 332.2 ps and 51.8 ps at SS, 240.3 ps and 39.9 ps at FF; tree stage on global routes 308.6 and 42.7 ps at SS | `make clock-report`, `runs/cts-spine-h.rst` |
+| clock port skew and clock slew | 50 ps, 60 ps | 20.9 ps; 34.8 ps at TT (own report 37.2 ps) | `make signoff` |
 | slew | 320 ps at SS | no pin over | `make signoff` |
-| hold cells | about 5,000 (review finding DR-10) | 6,581 in the final database (671.8 um2) | `make final`, `runs/eco-route.rst` |
+| hold cells | about 5,000 (review finding DR-10) | 6,479 in the final database (661.4 um2), over the budget | `make final`, `runs/release-1.2.rst` |
 | outline | 1.6 to 1, 52% | 282.96 x 176.85 um die | `make final-check` |
 | pin edges, clock pin | west, east, south; core_clk within 5 um of NW corner | as planned | `make final-check` |
 | scan | 16 core chains within 5%, ring chain stated, every chain shifts | all 17 chains shift (1,238 cycles); chains as planned | `make scan-sim`, `make final-check` |
 | global route overflow | none | none | `make grt` |
-| static IR drop | 3% per rail | 15.8 mV (2.26%) | `make signoff`, `make ir-map` |
-| power with the workload's activity | stated | 146.2 mW | `make signoff` |
-| SLVT share | at most 28% of cells | 1.9% | `make final` |
+| static IR drop | 3% per rail | 15.8 mV (2.25%) | `make signoff`, `make ir-map` |
+| power with the workload's activity | stated | 146.4 mW | `make signoff` |
+| SLVT share | at most 28% of cells | 2.0% | `make final` |
 | layers | M1 to M7, nothing on M8, M9 | no shape on M8, M9, V7, V8 or V9 in the GDS | `make gds-check` |
-| size | frozen synthesis, about 96,400 cells at 8 lanes | 96,372 cells after synthesis, 112,049 placed | `make signoff` |
+| size | frozen synthesis, about 96,400 cells at 8 lanes | 96,372 cells after synthesis, 111,834 placed | `make signoff` |
 | die area | 50,041.5 um2 (282.960 x 176.850 um) | 50,041.5 um2 | `make signoff` |
 | equivalence, RTL comparison, gate-level runs | pass | pass | `make signoff` |
 
@@ -66,24 +65,24 @@ Closed:
 - Bit-exact reference model (`model/`), the RTL (`rtl/`) and its
   self-checking testbench (`tb/`).
 - The flow from synthesis to GDS as scripts driven by make (`flow/`,
-  `Makefile`), with a clock tree laid out by levels, an ECO stage that adds
+  `Makefile`), with a clock tree laid out by script (a spine and an H on
+  minimum-width, spaced top nets), an ECO stage that adds
   cells on the routed database and routes it again, flavour swaps for the
   last setup, slew and hold misses, and hand-off views and reports.
 - Sign-off: SIGNOFF PASS in the full run and in the release run of release
-  1.1, with setup and hold met in both modes at every corner, routing,
-  DRC, LVS, electrical, clocks (slew, port skew), IR drop (2.26%), the RTL
+  1.2, with setup and hold met in both modes at every corner, routing,
+  DRC, LVS, electrical, clocks (slew, port skew), IR drop (2.25%), the RTL
   comparison, equivalence and the gate-level bench.
+- Clock insertion delay and skew: 332.2 ps and 51.8 ps at SS, 240.3 ps and
+  39.9 ps at FF on the final database (`runs/release-1.2.rst`).
 
-Open (each with its figure in `signoff/pending`):
+Open (with its figure in `signoff/pending`):
 
-- Clock insertion delay and skew at SS (372.2 ps and 81.6 ps against 350
-  and 80), measured by the project's own clock report. The kit's
-  extraction rules give the wide top wires the minimum wire's resistance,
-  while the tree was balanced on estimates that scaled it; two repeater
-  trees were slower (`runs/cts-routed.rst`). Sign-off's `clocks` check,
-  which judges clock slew and port skew, passes.
 - Three sweeps of the projection leave 5.6 dB for a user 20 dB weaker
   than the rest (`doc/plan.rst`, Measured loss).
+
+Not met, without a sign-off check: the hold cell count, 6,479 against the
+review's budget of about 5,000 (DR-10, `runs/release-1.2.rst`).
 
 ## Using the repository
 
