@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second set of cases was worked through
-the plan later. Each row below is a failing case that held for the plan,
+the plan later. The changes of releases 1.3 (rows RX) and 1.4 (rows RY)
+were each reviewed the same way, from the requirements, the section
+Fixed-point algorithm and the change's plan. Each row below is a failing case that held for the plan,
 with its severity, the fix in the specification, and the bench run,
 assertion or flow run that covers it. Bench runs are named by their
 ``+test`` plusarg (see ``testplan.rst``).
@@ -194,25 +196,31 @@ quotient that the plan states). The rows below are what it found.
        ``w I``. Pair (0,1) alone with ``S00 = 5252``, ``S11 = 5341``,
        ``S01 = 5278 - 60j`` has a contraction of 1.83 against 0.019.
      - moderate
-     - None in this ECO. No pair of the committed cases or of the model
-       study's draws takes the branch at either ``w``. Drawn
-       ill-conditioned and far-down pairs take it in 217 cases at
-       ``w = 1`` already, and in 37 more at ``w = 9/8``. Keeping ``s`` and
-       scaling the whole step down would mend both, and needs more change
-       to the normalization than this ECO makes.
-     - ``python3 model/relaxation.py`` (table of the branch ``sh < 0``,
-       run record *Relaxed pair step: model study*)
+     - Closed in release 1.4 by the scaled clamp (plan, Scaled clamp),
+       which keeps ``s`` and scales the whole step by ``2^sh``. In the
+       model study no pair of the seed 7003 families stays at 1 or more
+       (release 1.3: 233 of 254), and their worst users rise from -18.2,
+       -17.1 and -16.1 dB to 1.6, -4.8 and -5.1 dB against ZF. The pairs
+       that still fail are rows RY-1 and RY-2.
+     - ``branch`` case (seven pairs at a free ``sh`` of -1 to -3),
+       ``FIGURE contraction`` of ``make clamp-model-check``,
+       ``make clamp-own-mutants``, ``python3 model/relaxation.py --study
+       contraction`` (run record *Always-contracting pair step: model
+       study*)
    * - RX-2
      - With one to three users scheduled, each alone in its pair,
        ``w = 9/8`` is worse than ``w = 1``. Two users, one 30 dB down:
        26.7 dB against 19.0 dB.
      - moderate
-     - None. Keeping ``w = 1`` for a pair with an absent user restores
-       these loads but costs 0.7 to 2.6 dB at 4 and 7 users, and the zero
-       tests of ``sii`` and ``sjj`` have no net of their own in the
-       netlist. The loss falls on light loads, where the other users keep
-       46 dB or more.
-     - ``python3 model/relaxation.py`` (table of partial loads)
+     - Decided for release 1.4: not built. Keeping ``w = 1`` for a pair
+       with an absent user leaves the worst user over the partial loads
+       at -1.2 dB either way (8 users, user 1 30 dB down), raises 12 load
+       sets by up to 8.9 dB and lowers 6 by up to 2.6 dB, and lowers the
+       committed case absent from 39.9 to 33.2 dB. The rule was to build
+       it only if it raised the worst user over the partial loads and
+       lowered no full-load case.
+     - ``python3 model/relaxation.py`` (table of partial loads) and
+       ``--study contraction`` (option with the scaled clamp)
    * - RX-3
      - The added gate sits on the path from the reciprocal unit's adder
        to its accumulator.
@@ -228,8 +236,8 @@ quotient that the plan states). The rows below are what it found.
        often.
      - minor
      - None. The error is below the arithmetic's rounding.
-     - ``smalldet`` case (575 of 1,152 parts at the rail), ``fullscale``
-       run
+     - ``smalldet`` case (575 of 1,152 steps at the rail in release 1.3,
+       201 in release 1.4), ``fullscale`` run
    * - RX-5
      - Written as ``floor(9 * 2^(n+12) / det)``, ``R`` differs from the
        RTL for ``det0`` below 8, for example 73,728 against 65,536 for a
@@ -247,3 +255,92 @@ quotient that the plan states). The rows below are what it found.
        their own.
      - ``make eco-bench``, sign-off ``bench``, ``equiv`` and ``rtl`` of
        ``signoff/det_slice_eco.toml``
+   * - RY-1
+     - One ``s`` for both rows of ``P``: beside a partner 40 dB or more
+       down, the strong user's parts round to a few LSB or to 0. A
+       full-scale user beside a 1 LSB estimate (``S00 = 2``,
+       ``S11 = 8184``, free ``sh = -5``) gets ``Pjj = 0`` and never moves.
+       Over the seed 7005 family (weak user 40 to 70 dB down) the strong
+       user falls from 51.9 to 9.0 dB mean against ZF, and 13 of 184
+       branch pairs reach 1.000 to 1.047.
+     - high
+     - Open. A part shift for each row in the branch,
+       ``s_r = max(len(m_r) - 11, n - 1)``, keeps release 1.3's strong
+       user (51.7 dB) and brings every pair of the family below 1. It
+       needs two 6-bit row lengths held from ``SIZE_MUL`` to ``PART_MUL``
+       and a length encoder for each product, about 12 flops and 130
+       gates, which is an RTL change rather than an ECO on the routed
+       database. Modelled only.
+     - ``python3 model/relaxation.py --study contraction`` (weak-user
+       family and typed-in pairs of the review)
+   * - RY-2
+     - Form (a) does not make every pair contract. Pairs with a
+       correlation near 1 at a free ``sh`` of -4 or lower, and pairs whose
+       raw determinant is 0 or below, keep 12-bit parts that cannot
+       represent the weak direction: ``S00 = 5962``, ``S11 = 5090``,
+       ``S01 = 5276 - 1577j`` at free ``sh = -4`` gives 1.044.
+     - high
+     - Open. No choice of 12-bit parts fixes every such pair. An erasure
+       of a branch pair whose raw determinant is 0 or below (``P = 0``)
+       was modelled and removes the only such pair of the cases; a rule
+       on the condition number could not be set on the draws, which do
+       not reach the failing region. No committed case, the selection
+       draw or the seed 7003 families has a pair at 1 or more.
+     - typed-in pairs of ``--study contraction``, ``FIGURE contraction``
+   * - RY-3
+     - A contracting branch pair stops short of ZF after three sweeps,
+       since its step is scaled by ``2^sh``: 36.5% of the step is reached
+       at a free ``sh`` of -3 (16-QAM decided as the inner level).
+     - moderate
+     - None in this ECO. A left shift in pass 1 (form b) keeps more of
+       the step, but lowers the pair-alone family by 4.8 dB and sits on
+       the projection loop. The shrink is stated in the plan.
+     - ``branch`` case, run record *Always-contracting pair step: model
+       study* (rule and forms b)
+   * - RY-4
+     - A contraction check over every user fails at exactly 1 for a user
+       whose ``S(k,k)`` is 0 or 1, which pass 2 never moves, whatever
+       ``P`` is.
+     - moderate
+     - The figure is taken over the users with ``S(k,k)`` of 2 or more.
+     - ``make clamp-model-check`` (``absent``, ``smalldet``)
+   * - RY-5
+     - The plan's bound ``|a| R < 2^32`` holds for the product that the
+       unit forms, not for ``|a| R`` with the row shift, which reaches 43
+       bits. With the scaled clamp the rounding shift can exceed the
+       34-bit accumulator.
+     - moderate
+     - The unit multiplies the unshifted entry (below 2^14) by ``R``
+       (below 2^17) and carries the shift as ``k``, so its product stays
+       below 2^31. A rounding shift above 32 is held at 32 and gives 0,
+       which is ``rnd`` of the product. The plan states the bound for the
+       unshifted product.
+     - ``branch`` and ``smalldet`` cases (parts with a free ``sh`` down to
+       -10), ``fullscale`` run
+   * - RY-6
+     - ``m < 2^(s+11)`` does not keep every part off the rail, since
+       ``rnd`` can give 2048 (``S = (1, 3)``, ``b = 0``: ``Pii = 2047``).
+     - low
+     - The plan says that a part can still reach 2048 by its rounding.
+       The error is one LSB.
+     - ``make clamp-model-check``
+   * - RY-7
+     - With row shifts, a user 30 dB below its partner does not enter the
+       branch. The branch starts near 43 dB down.
+     - low
+     - The ``branch`` case uses correlated pairs for its 30 dB pairs, and
+       the seed 7005 family covers 40 to 70 dB.
+     - ``branch`` case, ``--study contraction``
+   * - RY-8
+     - ``sh > 31`` cannot be reached. ``Re(sij * sji)`` is never negative,
+       so ``det0 <= sii sjj`` and ``sh`` is at most 8 (10 by a looser
+       bound).
+     - low
+     - The limit stays as built. The plan states the bound.
+     - ``make clamp-model-check`` (largest free ``sh`` of the cases is 7)
+   * - RY-9
+     - At the rail ``di = 8191`` gives ``ei = 2047``, so ``x`` moves by
+       8191 while ``r`` loses 8188. This predates the change (RX-4).
+     - low
+     - None. The error is below the arithmetic's rounding.
+     - ``fullscale`` run

@@ -228,12 +228,56 @@ one for some pairs. The LLR scales do not change.
 In the reciprocal unit the divider's first partial remainder, loaded in
 ``DET_LEAD``, gets the bit ``2^(L-4)`` beside ``2^(L-1)``. It stays below
 ``2 det0``, so the non-restoring division still gives the quotient above in
-its 17 bits, and ``|a| R`` stays below ``2^32``.
+its 17 bits. The unit multiplies each entry of ``A`` before its row shift
+by ``R`` and carries the shift apart, and that product stays below
+``2^31``.
 
 We chose ``w`` on channels drawn apart from the test cases (run record
 *Relaxed pair step: model study*). A larger ``w`` gave the weak user a
 little more and cost the other users more. The gain and its costs are in
 the section Measured loss and in the review table.
+
+Scaled clamp (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 changes one line of the pair inverses by a second ECO on
+release 1.3's database. Releases 1.2 and 1.3 stay described above as
+built. The ECO's RTL and model are ``eco/scaled_clamp.patch``, applied
+after ``eco/relaxed_step.patch`` to a copy under ``build/clamp``.
+
+In the branch of a free ``sh`` below 0, release 1.3 sets ``s = n - 1``, so
+each part of ``P`` is too large by ``2^-sh`` and saturates on its own. ``P G``
+is then no longer a multiple of the identity, and the pair step can stop
+contracting. Release 1.4 keeps ``s`` and clamps only ``sh``:
+
+::
+
+    s  = max(len(m) - 11, 0)
+    sh = n - 1 - s
+    if sh < 0:  sh = 0                             (s is kept)
+    if sh > 31: s = n - 32, sh = 31
+    Pxx = sat12(rnd(axx * R, s))                    for each of the six parts
+
+The parts keep their ratios, and the whole pair step is scaled by
+``2^sh`` of the free ``sh``, 1/2 at -1 and 1/4 at -2. A part can still
+reach 2048 by its rounding and is then held at 2047. Pairs outside the
+branch get the same words as in release 1.3. The limit ``sh > 31`` cannot
+be reached, because ``Re(sij * sji)`` is never negative, so
+``det0 <= sii sjj`` and ``sh`` is at most 8. Its logic is kept as built.
+
+The scaled clamp does not make every pair contract. A pair whose raw
+determinant is 0 or below, or whose correlation is near 1 at a free ``sh``
+of -4 or lower, can keep parts that miss its weak direction, and a strong
+user beside a partner 40 dB or more down can have its parts rounded to
+0, because one ``s`` serves both rows (review rows RY-1 and RY-2). A part
+shift for each row would mend the second and needs storage that an ECO on
+the routed database cannot add.
+
+In the reciprocal unit ``s_hold`` takes ``len(m) - 11`` in place of
+``n - 1`` where the free ``sh`` is 0 or below and ``len(m)`` is 11 or more.
+For a free ``sh`` of exactly 0 both are the same, so the select needs only
+``sh = 0``. The pair word, the projection unit and the schedule do not
+change.
 
 LLR unit
 ~~~~~~~~
@@ -1317,7 +1361,10 @@ set for a post-ZF SNR that suits the users' modulations. The table gives
 the worst user of each case. The columns of release 1.3 come from the
 ECO's model check on the patched copy (``make eco-model-check``), with the
 double-precision projection relaxed by the same ``w``; its symbol errors
-are the fixed-point estimate's, against the same ZF figures. Users 1, 4 and 5 of the case absent have no
+are the fixed-point estimate's, against the same ZF figures. The columns of
+release 1.4 come from ``make clamp-model-check``. No pair of these cases
+enters the branch of the scaled clamp, so their outputs and figures equal
+release 1.3's bit for bit. Users 1, 4 and 5 of the case absent have no
 channel and are left out of its figures.
 
 .. list-table::
@@ -1331,12 +1378,16 @@ channel and are left out of its figures.
      - symbol errors, fixed-point and ZF
      - SQNR against ZF, release 1.3 (dB)
      - symbol errors, release 1.3
+     - SQNR against ZF, release 1.4 (dB)
+     - symbol errors, release 1.4
    * - workload
      - 432
      - 20.3 to 27.0
      - 21.6
      - 48.1
      - 75 and 37
+     - 23.3
+     - 43
      - 23.3
      - 43
    * - short
@@ -1347,12 +1398,16 @@ channel and are left out of its figures.
      - 11 and 6
      - 29.0
      - 6
+     - 29.0
+     - 6
    * - modall
      - 96
      - 9.5 to 14.3
      - 23.2
      - 48.7
      - 50 and 18
+     - 27.7
+     - 25
      - 27.7
      - 25
    * - cfgchange
@@ -1363,12 +1418,16 @@ channel and are left out of its figures.
      - 58 and 57
      - 28.5
      - 56
+     - 28.5
+     - 56
    * - strong
      - 48
      - 20.5 to 32.9
      - 19.6
      - 41.2
      - 30 and 5
+     - 22.8
+     - 13
      - 22.8
      - 13
    * - weak
@@ -1379,12 +1438,16 @@ channel and are left out of its figures.
      - 46 and 1
      - 11.1 (user 5)
      - 45
+     - 11.1 (user 5)
+     - 45
    * - wide
      - 384
      - 18.7 to 26.4
      - 19.7
      - 43.2
      - 106 and 58
+     - 23.5
+     - 74
      - 23.5
      - 74
    * - realign
@@ -1395,6 +1458,8 @@ channel and are left out of its figures.
      - 27 and 24
      - 28.2
      - 25
+     - 28.2
+     - 25
    * - absent
      - 48
      - 21.3 to 26.3
@@ -1403,12 +1468,16 @@ channel and are left out of its figures.
      - 6 and 1
      - 39.9
      - 1
+     - 39.9
+     - 1
    * - fullscale
      - 48
      -
      - 17.7
      - 35.1
      -
+     - 22.9
+     - 35.1
      - 22.9
      -
 

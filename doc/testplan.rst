@@ -270,6 +270,43 @@ of ``di`` (review findings RX-4 and RX-5). All 12 runs pass, with 99.5% of
 lines, 98.4% of branches and every mutant caught (30 of 30 and 20 of 20 in
 control logic) in sign-off's run on the copy.
 
+Release 1.4
+-----------
+
+The scaled clamp's bench is the same bench with both patches
+(``eco/relaxed_step.patch``, then ``eco/scaled_clamp.patch``), run on a
+copy under ``build/clamp`` whose cases the patched generator writes again
+(``make clamp-bench``). Its ``fullscale`` run plays ``smalldet`` and then
+the new case ``branch`` behind another core reset. ``branch`` has seven
+pairs in the branch of a free ``sh`` below 0: a pair alone with a
+correlation of 0.999, correlated pairs at full level (0.99 to 0.999), a
+user 30 dB below a partner at correlations of 0.3 to 0.95, a pair 20 dB
+down, and an absent partner. Their free ``sh`` runs from -1 to -3, with
+both signs of ``d``. Three pairs of ``smalldet`` take the branch too (-5,
+-6 and -10), so its expected LLRs change in 23 of 192 beats. The other
+cases keep release 1.3's files bit for bit. All 12 runs pass, with 99.7%
+of lines, 98.6% of branches and 30 of 30 and 20 of 20 mutants caught in
+sign-off's run on the copy (``make clamp-mutants``). None of sign-off's
+drawn mutants falls on the changed lines.
+
+The changed logic has mutants of its own (``make clamp-own-mutants``,
+``eco/clamp_mutants.toml``): release 1.3's ``s = n - 1`` back, the branch
+inverted or moved to -2, ``sh`` not cleared, ``s`` one too large, a bit of
+``s_free`` stuck low or high, and ``sh_free`` one too large. Each builds
+the copy with one mutant and runs ``fullscale``, which must fail. All 8
+are caught. The check stops when a mutant's text does not occur exactly
+once, when Verilator is missing, or when the unmutated run fails, and it
+fails when a mutant survives; each of these was seen on a bad input.
+
+The model check (``make clamp-model-check``) gains the contraction
+``max|eig(I - P G 2^-(sh+16))|`` of every pair of every case, over the
+users whose ``S(k,k)`` is 2 or more, as ``FIGURE contraction``, and fails
+on any pair at 1 or more and when the figure is not below 1. With
+release 1.3's clamp (``MODEL_CHECK_FLAGS=--break=clamp``) it fails at
+1.0923 on eight pairs of ``smalldet`` and ``branch``; with the scaled
+clamp the figure is 0.9990, from the pair of ``smalldet`` whose
+determinant is clamped.
+
 Open points
 -----------
 

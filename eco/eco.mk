@@ -5,50 +5,60 @@ ECO_DIR := build/eco
 ECO_LOGS := $(ECO_DIR)/logs
 ECO_PATCH := eco/relaxed_step.patch
 ECO_CONFIG := signoff/det_slice_eco.toml
-ECO_COPY_IN := $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*' | LC_ALL=C sort) \
-  flow/synth.tcl design.json $(ECO_PATCH)
 
 .PHONY: eco-copy eco-synth eco-bench eco-mutants eco-model-check model-check
 
 # COPY
-# Sign-off runs from the repository root, so build/eco/signoff.json names
+# Sign-off runs from the repository root, so signoff.json in a copy names
 # the copy's files from there. The copy's own design.json keeps its paths
 # relative to the copy, for the copy's synthesis.
 define eco_signoff_json
-import json
-design = json.load(open("$(ECO_DIR)/design.json"))
-inside = lambda paths: ["$(ECO_DIR)/" + path for path in paths]
+import json, os
+folder = os.environ["COPY_DIR"]
+design = json.load(open(folder + "/design.json"))
+inside = lambda paths: [folder + "/" + path for path in paths]
 design["files"] = inside(design["files"])
 design["inc"] = inside(design["inc"])
-design["model"] = "$(ECO_DIR)/" + design["model"]
+design["model"] = folder + "/" + design["model"]
 for key in ("files", "inc", "data"):
     design["bench"][key] = inside(design["bench"].get(key, []))
-json.dump(design, open("$(ECO_DIR)/signoff.json.tmp", "w"), indent=2)
+json.dump(design, open(folder + "/signoff.json.tmp", "w"), indent=2)
 endef
 export eco_signoff_json
 
-eco-copy:
-	@mkdir -p $(ECO_LOGS)
-	@hash=$$(scripts/content_hash --text "$$(python3 -V)" $(ECO_COPY_IN)); \
-	if [ -f $(ECO_DIR)/signoff.json ] && [ "$$(cat $(ECO_DIR)/signoff.json.hash 2>/dev/null)" = "$$hash" ]; then \
-	  echo "$(ECO_DIR)/signoff.json: inputs unchanged"; \
+# $(1) copy folder, $(2) patches in the order they apply
+define eco_copy
+	@mkdir -p $(1)/logs
+	@hash=$$(scripts/content_hash --text "$$(python3 -V)" $(ECO_TREE) $(2)); \
+	if [ -f $(1)/signoff.json ] && [ "$$(cat $(1)/signoff.json.hash 2>/dev/null)" = "$$hash" ]; then \
+	  echo "$(1)/signoff.json: inputs unchanged"; \
 	else \
-	  rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/model $(ECO_DIR)/tests $(ECO_DIR)/flow \
-	    $(ECO_DIR)/design.json $(ECO_DIR)/signoff.json $(ECO_DIR)/signoff.json.hash; \
-	  mkdir -p $(ECO_DIR)/flow; \
-	  cp -r rtl tb model tests $(ECO_DIR)/; \
-	  cp flow/synth.tcl $(ECO_DIR)/flow/; \
-	  cp design.json $(ECO_DIR)/; \
-	  find $(ECO_DIR) -name __pycache__ -prune -exec rm -rf {} +; \
-	  patch -p1 -d $(ECO_DIR) -F0 -N --no-backup-if-mismatch -r - < $(ECO_PATCH) 2>&1 | tee $(ECO_LOGS)/patch.log; \
-	  if grep -Eq 'FAILED|fuzz|rej|malformed|Reversed' $(ECO_LOGS)/patch.log; then \
-	    echo "eco-copy: $(ECO_PATCH) does not apply cleanly"; exit 1; \
+	  rm -rf $(1)/rtl $(1)/tb $(1)/model $(1)/tests $(1)/flow \
+	    $(1)/design.json $(1)/signoff.json $(1)/signoff.json.hash; \
+	  mkdir -p $(1)/flow; \
+	  cp -r rtl tb model tests $(1)/; \
+	  cp flow/synth.tcl $(1)/flow/; \
+	  cp design.json $(1)/; \
+	  find $(1) -name __pycache__ -prune -exec rm -rf {} +; \
+	  : > $(1)/logs/patch.log; \
+	  for patch in $(2); do \
+	    patch -p1 -d $(1) -F0 -N --no-backup-if-mismatch -r - < $$patch 2>&1 | tee -a $(1)/logs/patch.log; \
+	  done; \
+	  if grep -Eq 'FAILED|fuzz|rej|malformed|Reversed' $(1)/logs/patch.log; then \
+	    echo "$(1): a patch does not apply cleanly"; exit 1; \
 	  fi; \
-	  python3 $(ECO_DIR)/model/gen_cases.py 2>&1 | tee $(ECO_LOGS)/gen_cases.log; \
-	  python3 -c "$$eco_signoff_json"; \
-	  mv $(ECO_DIR)/signoff.json.tmp $(ECO_DIR)/signoff.json; \
-	  echo $$hash > $(ECO_DIR)/signoff.json.hash; \
+	  python3 $(1)/model/gen_cases.py 2>&1 | tee $(1)/logs/gen_cases.log; \
+	  COPY_DIR=$(1) python3 -c "$$eco_signoff_json"; \
+	  mv $(1)/signoff.json.tmp $(1)/signoff.json; \
+	  echo $$hash > $(1)/signoff.json.hash; \
 	fi
+endef
+
+ECO_TREE := $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*' | LC_ALL=C sort) \
+  flow/synth.tcl design.json
+
+eco-copy:
+	$(call eco_copy,$(ECO_DIR),$(ECO_PATCH))
 
 # SYNTHESIS
 # The frozen script runs inside the copy and takes the copy as its root, so
@@ -86,7 +96,8 @@ MODEL_RELAX_ARITHMETIC := model_relax_arithmetic=^FAIL[[:space:]]\(b\)[[:space:]
 DETECTION_GAIN_GOAL_DB := 1.0
 
 # $(1) script, $(2) log, $(3) FIGURE names that the script must print,
-# $(4) listed rows, $(5) FIGURE=MIN goals
+# $(4) listed rows, $(5) FIGURE=MIN goals, $(6) FIGURE=MAX goals, each met
+# only below its ceiling
 define model_check
 	@mkdir -p $(dir $(2))
 	@status=0; \
@@ -103,6 +114,13 @@ define model_check
 	  value=$$(awk -v name="$${goal%%=*}" '$$1 == "FIGURE" && $$2 == name {print $$3}' $(2)); \
 	  if [ -z "$$value" ] || ! awk -v value="$$value" -v low="$${goal#*=}" 'BEGIN {exit !(value >= low)}'; then \
 	    echo "model check: $${goal%%=*} is $${value:-missing}, goal at least $${goal#*=}"; \
+	    failed="$$failed goal-$${goal%%=*}"; \
+	  fi; \
+	done; \
+	for goal in $(6); do \
+	  value=$$(awk -v name="$${goal%%=*}" '$$1 == "FIGURE" && $$2 == name {print $$3}' $(2)); \
+	  if [ -z "$$value" ] || ! awk -v value="$$value" -v high="$${goal#*=}" 'BEGIN {exit !(value < high)}'; then \
+	    echo "model check: $${goal%%=*} is $${value:-missing}, goal below $${goal#*=}"; \
 	    failed="$$failed goal-$${goal%%=*}"; \
 	  fi; \
 	done; \
@@ -130,3 +148,41 @@ eco-model-check: eco-copy
 # Release 1.2's own model and cases.
 model-check:
 	$(call model_check,model/check_model.py,build/model-check/check_model.log,,$(MODEL_WEAK_USER),)
+
+# SCALED CLAMP (RELEASE 1.4)
+# The second patch applies after the first, to a copy of its own, so that
+# release 1.3's copy stays as it was built.
+CLAMP_DIR := build/clamp
+CLAMP_LOGS := $(CLAMP_DIR)/logs
+CLAMP_PATCHES := $(ECO_PATCH) eco/scaled_clamp.patch
+CLAMP_CONFIG := signoff/det_slice_clamp.toml
+
+.PHONY: clamp-copy clamp-synth clamp-bench clamp-mutants clamp-model-check
+
+clamp-copy:
+	$(call eco_copy,$(CLAMP_DIR),$(CLAMP_PATCHES))
+
+CLAMP_RTL = $(addprefix $(CLAMP_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(CLAMP_DIR)/design.json"))["files"]))'))
+CLAMP_SYNTH_IN = $(CLAMP_DIR)/flow/synth.tcl $(CLAMP_RTL) $(CLAMP_DIR)/design.json $(PLATFORM)/asap7_tech_m7.lef.hash
+
+clamp-synth: LOGS = $(CLAMP_LOGS)
+clamp-synth: platform clamp-copy
+	@mkdir -p $(CLAMP_DIR)/build
+	ln -sfn ../../platform $(CLAMP_DIR)/build/platform
+	$(call run_stage,$(CLAMP_DIR)/build/det_slice/1_synth.v,$(CLAMP_SYNTH_IN),$(YOSYS) -c $(CLAMP_DIR)/flow/synth.tcl,clamp_synth)
+
+clamp-bench: clamp-copy
+	$(SIGNOFF) run $(CLAMP_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-clamp-bench
+
+clamp-mutants: clamp-copy
+	$(SIGNOFF) run $(CLAMP_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage \
+	  --out build/signoff-clamp-mutants
+
+# The pair step must contract on every pair of every case (goal of release
+# 1.4).
+CONTRACTION_GOAL := 1.0
+
+clamp-model-check: clamp-copy
+	$(call model_check,$(CLAMP_DIR)/model/check_model.py,$(CLAMP_LOGS)/check_model.log,detection_gain_db weak_user_db contraction,$(MODEL_WEAK_USER) $(MODEL_RELAX_ARITHMETIC),detection_gain_db=$(DETECTION_GAIN_GOAL_DB),contraction=$(CONTRACTION_GOAL))
+
+-include eco/clamp_mutants.mk

@@ -36,6 +36,9 @@ SWEEP_LIMIT = 1000
 
 UNRELAXED_WEIGHT = WEIGHTS[UNRELAXED]
 
+# Taken off s in the scaled clamp by --break clamp, to see its checks fail.
+CLAMP_ERROR = 0
+
 # PARTIAL LOADS
 # Seed 7002 is used by no committed case and by no other draw here.
 LOAD_SEED = 7002
@@ -69,6 +72,15 @@ REVIEW_PAIRS = [    # S(0,0), S(1,1), S(0,1), S(1,0) with b(0) = b(1)
     (137, 124, (112, -7), (112, 7)),
 ]
 
+# WEAK USER BESIDE A STRONG USER
+# Seed 7005 is used by no committed case and by no other draw here.
+WEAK_SEED = 7005
+WEAK_DRAWS = 200
+STRONG_RMS = 1200
+WEAK_DOWN_DB = (40, 70)
+WEAK_RHOS = (0.3, 0.9)    # odd draws, the even ones uncorrelated
+WEAK_HALVES = ["weak 40 to 70 dB, uncorrelated", "weak 40 to 70 dB, rho 0.3 to 0.9"]
+
 
 def weight_text(weight):
     return str(Fraction(weight[0], 1 << weight[1]))
@@ -80,7 +92,8 @@ def weight_value(weight):
 
 # PAIR INVERSE WITH RELAXATION
 
-def pair_inverse(gram, shifts, i, j, weight, lead_error=0, scaled_clamp=False):
+def pair_inverse(gram, shifts, i, j, weight, lead_error=0, scaled_clamp=False, left_limit=0,
+                 row_shift=False, erase_singular=False):
     numerator, shift = weight
     sii = gram[i][i][0]
     sjj = gram[j][j][0]
@@ -118,10 +131,24 @@ def pair_inverse(gram, shifts, i, j, weight, lead_error=0, scaled_clamp=False):
     sh = n - 1 - s
     free_sh = sh
     clamped = False
+    left = 0
+    row_s = None
+    erased = False
     if sh < 0:
         # The scaled clamp keeps s, so the whole pair step shrinks by 2^sh
-        # instead of each part saturating on its own.
-        if not scaled_clamp:
+        # instead of each part saturating on its own. Form (b) shifts the
+        # pass-1 sum left by up to left_limit bits to win part of it back.
+        if row_shift:
+            # Each row of P takes its own s, never below release 1.3's n - 1,
+            # so the strong user of a pair keeps its part beside a weak partner.
+            row_s = tuple(max(model.bitlen(max(abs(diagonal), abs(coupling[0]),
+                                               abs(coupling[1])) * recip) - 11, n - 1)
+                          for diagonal, coupling in ((aii, aij), (ajj, aji)))
+            erased = erase_singular and cross < 1
+        elif scaled_clamp:
+            s -= CLAMP_ERROR
+            left = min(-sh, left_limit)
+        else:
             s = n - 1
         sh = 0
         clamped = True
@@ -129,24 +156,33 @@ def pair_inverse(gram, shifts, i, j, weight, lead_error=0, scaled_clamp=False):
         s = n - 32
         sh = 31
         clamped = True
+    rows = row_s or (s, s)
 
     limited = 0
 
-    def part(value):
+    def part(value, row):
         nonlocal limited
-        raw = model.rnd(value * recip, s)
+        if erased:
+            return 0
+        raw = model.rnd(value * recip, rows[row])
         limited += abs(raw) > 2047
         return model.sat(raw, 12)
 
     return {
-        "ii": part(aii),
-        "jj": part(ajj),
-        "ij": (part(aij[0]), part(aij[1])),
-        "ji": (part(aji[0]), part(aji[1])),
+        "ii": part(aii, 0),
+        "jj": part(ajj, 1),
+        "ij": (part(aij[0], 0), part(aij[1], 0)),
+        "ji": (part(aji[0], 1), part(aji[1], 1)),
         "s": s,
+        "rows": rows,
+        "erased": erased,
         "sh": sh,
+        "left": left,
         "free_sh": free_sh,
         "recip": recip,
+        "lead": lead,
+        "det0": det0,
+        "singular": cross < 1,
         "released_recip": (1 << (n + 15)) // det,
         "mlen": model.bitlen(largest),
         "product_len": model.bitlen(max(abs(sii), abs(sjj), abs(sij[0]), abs(sij[1]),
@@ -172,6 +208,10 @@ def projection(mf, gram, pairs, inverses):
             sum_j = model.cadd(model.product(pair["ji"], ri), model.product((pair["jj"], 0), rj))
             raw_i = model.crnd(sum_i, pair["sh"])
             raw_j = model.crnd(sum_j, pair["sh"])
+            left = pair.get("left", 0)
+            if left:
+                raw_i = (raw_i[0] << left, raw_i[1] << left)
+                raw_j = (raw_j[0] << left, raw_j[1] << left)
             di = model.csat(raw_i, model.STEP_BITS)
             dj = model.csat(raw_j, model.STEP_BITS)
             limited += (di != raw_i) + (dj != raw_j)
@@ -607,12 +647,48 @@ def clamp_family(rng, amplitudes, rhos):
         yield bundle, samples
 
 
+def weak_family(rng):
+    """Pair (0,1) with one user near full scale and the other 40 to 70 dB below it."""
+    points = np.array(gen_cases.POINTS[gen_cases.QAM256])
+    modulation = gen_cases.modulation_word([gen_cases.QAM256] * USERS)
+    present = np.zeros(USERS)
+    present[:2] = 1
+    for draw in range(WEAK_DRAWS):
+        half = draw % 2
+        down = rng.uniform(*WEAK_DOWN_DB)
+        rho = rng.uniform(*WEAK_RHOS) if half else 0.0
+        strong = int(rng.integers(0, 2))
+        base = (rng.standard_normal((model.PORTS, 2))
+                + 1j * rng.standard_normal((model.PORTS, 2))) / math.sqrt(2)
+        channel = np.zeros((model.PORTS, USERS), dtype=complex)
+        channel[:, strong] = base[:, 0] * STRONG_RMS
+        channel[:, 1 - strong] = ((rho * base[:, 0] + math.sqrt(1 - rho ** 2) * base[:, 1])
+                                  * STRONG_RMS * 10 ** (-down / 20))
+        rows = [[gen_cases.quantize(value) for value in row] for row in channel]
+        channel = to_array(rows)
+        bundle = model.bundle_setup(rows, modulation, 1)
+        samples = []
+        for _ in range(model.BUNDLE_SC):
+            sent = points[rng.integers(0, len(points), USERS)] * present
+            samples.append([gen_cases.quantize(value) for value in channel @ sent])
+        yield WEAK_HALVES[half], strong, bundle, samples
+
+
 def contraction(gram, i, j, pair):
-    """max |eig(I - P G 2^-(sh+16))| of one pair, G as pass 2 applies it."""
+    """max |eig(I - P G 2^(left-sh-16))| of one pair, G the exact conj(S) block.
+
+    Only the users that pass 2 can move are taken. With S(k,k) at 0 or 1,
+    rnd(S(k,k), 2) is 0, so pass 2 never takes the user's own step off its
+    residual and its eigenvalue would be 1 whatever P is.
+    """
     p = np.array([[pair["ii"], complex(*pair["ij"])], [complex(*pair["ji"]), pair["jj"]]])
     g = np.array([[complex(*model.conj(gram[m][k])) for m in (i, j)] for k in (i, j)])
-    step = p @ g / 2.0 ** (pair["sh"] + 16)
-    return float(np.max(np.abs(np.linalg.eigvals(np.eye(2) - step))))
+    step = p @ g * 2.0 ** (pair.get("left", 0) - pair["sh"] - 16)
+    movable = [n for n, k in enumerate((i, j)) if gram[k][k][0] >= 2]
+    if not movable:
+        return 0.0
+    step = step[np.ix_(movable, movable)]
+    return float(np.max(np.abs(np.linalg.eigvals(np.eye(len(movable)) - step))))
 
 
 def clamp_pairs(source, relaxed):
@@ -662,6 +738,707 @@ def review_pair(sii, sjj, sij, sji, weight, scaled=False):
     return pair, contraction(gram, 0, 1, pair)
 
 
+# SH < 0 BRANCH: CLAMP FORMS OF RELEASE 1.4
+RELEASE_WEIGHT = (9, 3)
+RELEASE_CASES = model.REPO / "build" / "eco" / "tests" / "cases"
+# Stored Gram entries of the pairs in the review of release 1.4's change:
+# label, S(0,0), S(1,1), S(0,1), S(1,0), b(0), b(1).
+REVIEW_BRANCH_PAIRS = [
+    ("RY-1 full-scale user beside 1 LSB", 2, 8184, (0, 0), (0, 0), 5, 15),
+    ("RY-1 16-QAM user beside D = 160", 10, 8176, (0, 0), (0, 0), 3, 13),
+    ("RY-2 correlated, free sh -4", 5962, 5090, (5276, -1577), (5276, 1577), 10, 10),
+    ("RY-2 correlated, free sh -3", 4605, 3277, (3662, -1287), (3662, 1287), 10, 10),
+    ("RY-2 raw det below 0", 5257, 4819, (4882, 1225), (4882, -1225), 10, 10),
+    ("RY-3 correlated, free sh -3", 7971, 4673, (5928, -1438), (5928, 1438), 9, 9),
+]
+
+FORMS = [    # label, scaled clamp, largest left shift of the pass-1 sum
+    ("release 1.3", False, 0),
+    ("(a)", True, 0),
+    ("(b) 1", True, 1),
+    ("(b) 2", True, 2),
+    ("(b) 3", True, 3),
+]
+SHIFTED_FORMS = [label for label, _, limit in FORMS if limit]
+ROW_FORMS = [    # label, erasure of a branch pair whose raw det is 0 or below
+    ("per row", False),
+    ("per row, erasure", True),
+]
+ROW_NAMES = [label for label, _ in ROW_FORMS]
+ABSENT_OPTION = "(a), w = 1 on absent pairs"
+RULE_RAISE_DB = 3.0
+RULE_FALL_DB = 0.1
+
+
+def form_inverses(bundle, weights, scaled, limit):
+    return [pair_inverse(bundle["S"], bundle["b"], i, j, weight, scaled_clamp=scaled,
+                         left_limit=limit)
+            for (i, j), weight in zip(IN_ORDER, weights)]
+
+
+def absent_pair(bundle, i, j):
+    return bundle["S"][i][i][0] == 0 or bundle["S"][j][j][0] == 0
+
+
+def form_tables(bundle, option=False):
+    relaxed = [RELEASE_WEIGHT] * len(IN_ORDER)
+    tables = {label: form_inverses(bundle, relaxed, scaled, limit)
+              for label, scaled, limit in FORMS}
+    for label, erasure in ROW_FORMS:
+        tables[label] = [pair_inverse(bundle["S"], bundle["b"], i, j, RELEASE_WEIGHT,
+                                      row_shift=True, erase_singular=erasure)
+                         for i, j in IN_ORDER]
+    if option:
+        gated = [UNRELAXED_WEIGHT if absent_pair(bundle, i, j) else RELEASE_WEIGHT
+                 for i, j in IN_ORDER]
+        tables[ABSENT_OPTION] = form_inverses(bundle, gated, True, 0)
+    return tables
+
+
+def inverse_key(inverses):
+    return tuple((pair["ii"], pair["jj"], pair["ij"], pair["ji"], pair["sh"], pair["left"])
+                 for pair in inverses)
+
+
+def form_errors(bundle, samples, tables):
+    """Per-user ZF power and squared error against ZF of every table of pair inverses.
+
+    Tables with the same pair words share one run of the projection.
+    """
+    h = model.to_complex(bundle["h"])
+    y = np.array([[complex(*model.ingress_complex(value)) for value in column]
+                  for column in samples]).T
+    x_zf = model.zf_float(h, y)
+    filtered = [model.matched_filter(bundle["h"], [model.ingress_complex(value)
+                                                    for value in column], bundle["b"])
+                for column in samples]
+    runs = {}
+    errors = {}
+    for name, inverses in tables.items():
+        key = inverse_key(inverses)
+        if key not in runs:
+            error = np.zeros(USERS)
+            for column, mf in enumerate(filtered):
+                x, _ = projection(mf, bundle["S"], IN_ORDER, inverses)
+                x_fixed = np.array([complex(*value) for value in x]) / 4096
+                error += np.abs(x_fixed - x_zf[:, column]) ** 2
+            runs[key] = error
+        errors[name] = runs[key]
+    return np.sum(np.abs(x_zf) ** 2, axis=1), errors
+
+
+class Tally:
+    """Branch pairs, contraction and SQNR of one source for every table."""
+
+    def __init__(self, names):
+        self.pairs = 0
+        self.free = {"-1": 0, "-2": 0, "lower": 0, "above 31": 0}
+        self.lowest = None
+        self.eig = {name: 0.0 for name in names}
+        self.unstable = {name: 0 for name in names}
+        self.saturated = {name: 0 for name in names}
+        self.erased = {name: 0 for name in names}
+        self.diverging = []
+        self.signal = np.zeros(USERS)
+        self.error = {name: np.zeros(USERS) for name in names}
+        self.present = np.zeros(USERS, dtype=bool)
+        self.values = {name: [] for name in names}
+
+    def note_pairs(self, bundle, tables):
+        """Every pair in order, and the pairs whose free sh is below 0 at the release w."""
+        branch = []
+        for q, (i, j) in enumerate(IN_ORDER):
+            self.pairs += 1
+            free_sh = tables["release 1.3"][q]["free_sh"]
+            if free_sh > 31:
+                self.free["above 31"] += 1
+            for name, inverses in tables.items():
+                pair = inverses[q]
+                if pair["erased"]:
+                    self.erased[name] += 1
+                    continue
+                radius = contraction(bundle["S"], i, j, pair)
+                self.eig[name] = max(self.eig[name], radius)
+                self.unstable[name] += radius >= 1
+                self.saturated[name] += free_sh < 0 and pair["limited"] > 0
+                if radius >= 1 and name == "(a)":
+                    self.diverging.append((i, j, free_sh, pair["singular"], radius))
+            if free_sh >= 0:
+                continue
+            self.free["-1" if free_sh == -1 else "-2" if free_sh == -2 else "lower"] += 1
+            self.lowest = free_sh if self.lowest is None else min(self.lowest, free_sh)
+            branch.append((i, j))
+        return branch
+
+    def note_users(self, bundle, signal, errors):
+        self.signal += signal
+        self.present |= np.asarray(bundle["D"]) > 0
+        for name, error in errors.items():
+            self.error[name] += error
+
+    def note_branch(self, bundle, branch, signal, errors, users=None):
+        for i, j in branch:
+            for k in (i, j):
+                if bundle["D"][k] == 0 or users is not None and k not in users:
+                    continue
+                for name, error in errors.items():
+                    self.values[name].append(check_model.sqnr_db(signal[k], error[k]))
+
+    def users(self, name):
+        return [check_model.sqnr_db(self.signal[k], self.error[name][k])
+                for k in range(USERS) if self.present[k]]
+
+    def figure(self, name, per_pair=False):
+        """Worst and mean user SQNR in dB, over users or over the users of branch pairs."""
+        values = self.values[name] if per_pair else self.users(name)
+        if not values:
+            return None
+        return min(values), float(np.mean(values))
+
+
+def case_beats(sets, setups, symbols, form):
+    """LLR beats of a case with one clamp form, in the order of llr.hex."""
+    scaled, limit = form
+    for bundles in setups:
+        for bundle in bundles:
+            bundle["pairs"] = form_inverses(bundle, [RELEASE_WEIGHT] * len(IN_ORDER),
+                                            scaled, limit)
+    beats = []
+    for index, set_index in enumerate(model.assign_sets(sets, symbols)):
+        beats.extend(model.detect_symbol(setups[set_index], sets[set_index], symbols[index]))
+    return [int(model.llr_line(beat), 16) for beat in beats]
+
+
+def release_cases(folder):
+    """Release 1.3's case folders by name; the list is empty when any is missing."""
+    if not folder.is_dir():
+        return [], f"{folder} is not a folder"
+    found = sorted(path.name for path in folder.iterdir() if (path / "count.hex").is_file())
+    if not found:
+        return [], f"{folder} holds no case"
+    missing = [name for name in gen_cases.CASE_BUILDERS if name not in found]
+    if missing:
+        return [], f"{folder} lacks the cases {', '.join(missing)}"
+    return found, None
+
+
+def setup_columns(sets, setups, symbols):
+    assignment = model.assign_sets(sets, symbols)
+    for set_index, bundles in enumerate(setups):
+        members = [index for index, value in enumerate(assignment) if value == set_index]
+        for m, bundle in enumerate(bundles):
+            samples = [symbols[index]["samples"][sc] for index in members
+                       for sc in range(m * model.BUNDLE_SC, (m + 1) * model.BUNDLE_SC)]
+            yield set_index, bundle, samples
+
+
+# ARITHMETIC SPLIT
+# Each step of the fixed point can be made exact, so that the loss against the
+# double-precision projection is split by the step that adds it.
+ARITHMETIC_CASES = ["strong", "wide"]
+STEPS = [    # name, inexact form
+    ("R", "floor of R"),
+    ("P", "rnd and sat12 of the parts"),
+    ("r rails", "sat12(rnd(r, 4)) of ri, rj"),
+    ("e rails", "sat12(rnd(d, 2)) of ei, ej"),
+    ("r rounding", "rnd(acc, 8) and sat16 of r"),
+    ("d rounding", "rnd(sum, sh) of di, dj"),
+    ("d rail", "sat14 of di, dj and sat16 of x"),
+    ("G", "sat12(rnd(S, 2)) of Gki, Gkj"),
+    ("inputs", "S and Z as stored, and sat16 of r(k) = Z(k)"),
+]
+STEP_NAMES = [name for name, _ in STEPS]
+STEP_RAILS = ["d rail", "e rails"]
+
+
+def half_up(value, shift):
+    scale = float(1 << shift)
+    return np.floor(np.real(value) / scale + 0.5) + 1j * np.floor(np.imag(value) / scale + 0.5)
+
+
+def rail(value, width):
+    top = float((1 << (width - 1)) - 1)
+    return np.clip(np.real(value), -top, top) + 1j * np.clip(np.imag(value), -top, top)
+
+
+def split_pair(gram, i, j, shifts, pair, weight, exact):
+    """Pass-1 matrix of a pair in units of P, from the Gram entries given."""
+    sii = gram[i, i].real or gram[j, j].real
+    sjj = gram[j, j].real or gram[i, i].real
+    sij = gram[i, j]
+    sji = gram[j, i]
+    d = shifts[j] - shifts[i]
+    scale = 2.0 ** abs(d)
+    if d >= 0:
+        a = np.array([[sjj * scale, -sij * scale ** 2], [-sji, sii * scale]])
+    else:
+        a = np.array([[sjj * scale, -sij], [-sji * scale ** 2, sii * scale]])
+    det0 = max(sii * sjj - (sij * sji).real, 1.0)
+    if "R" in exact:
+        recip = weight_value(weight) * 2.0 ** (model.bitlen(pair["det0"]) + 15) / det0
+    else:
+        recip = math.floor(pair["lead"] * 65536 / det0)
+    if "P" in exact:
+        return a * recip / 2.0 ** pair["s"]
+    return rail(half_up(a * recip, pair["s"]), 12)
+
+
+def split_projection(setup, pairs, weight, exact):
+    """Projection of every column of a bundle in float, with the named steps exact."""
+    bundle, z_fixed, z_exact, gram_exact = setup
+    gram_fixed = np.array([[complex(*value) for value in row] for row in bundle["S"]])
+    gram = gram_exact if "inputs" in exact else gram_fixed
+    r = z_exact.copy() if "inputs" in exact else rail(z_fixed, 16)
+    x = np.zeros_like(r)
+    railed = np.zeros(USERS, dtype=int)
+    if "G" in exact:
+        pass_two = np.conj(gram) / 4
+    else:
+        pass_two = rail(half_up(np.conj(gram), 2), 12)
+    for _ in range(model.SWEEPS):
+        for (i, j), pair in zip(IN_ORDER, pairs):
+            p = split_pair(gram, i, j, bundle["b"], pair, weight, exact)
+            if "r rails" in exact:
+                ri, rj = r[i] / 16, r[j] / 16
+            else:
+                ri, rj = rail(half_up(r[i], 4), 12), rail(half_up(r[j], 4), 12)
+            sums = [p[0, 0] * ri + p[0, 1] * rj, p[1, 0] * ri + p[1, 1] * rj]
+            if "d rounding" in exact:
+                di, dj = [value * 2.0 ** (pair["left"] - pair["sh"]) for value in sums]
+            else:
+                di, dj = [half_up(value, pair["sh"]) * 2.0 ** pair["left"] for value in sums]
+            if "d rail" in exact:
+                x[i] += di
+                x[j] += dj
+            else:
+                top = (1 << (model.STEP_BITS - 1)) - 1
+                for k, value in ((i, di), (j, dj)):
+                    railed[k] += np.sum(np.abs(np.real(value)) > top)
+                    railed[k] += np.sum(np.abs(np.imag(value)) > top)
+                di, dj = rail(di, model.STEP_BITS), rail(dj, model.STEP_BITS)
+                x[i] = rail(x[i] + di, 16)
+                x[j] = rail(x[j] + dj, 16)
+            if "e rails" in exact:
+                ei, ej = di / 4, dj / 4
+            else:
+                ei, ej = rail(half_up(di, 2), 12), rail(half_up(dj, 2), 12)
+            acc = np.outer(pass_two[i], ei) + np.outer(pass_two[j], ej)
+            if "r rounding" in exact:
+                r = r - acc / 256
+            else:
+                r = rail(r - half_up(acc, 8), 16)
+    return x, railed
+
+
+def split_setup(bundle, samples):
+    h = model.to_complex(bundle["h"])
+    y = np.array([[complex(*model.ingress_complex(value)) for value in column]
+                  for column in samples]).T
+    gram_float = h.conj().T @ h
+    z = h.conj().T @ y
+    column_scale = 2.0 ** -np.asarray(bundle["b"], dtype=float)
+    filtered = [model.matched_filter(bundle["h"], [model.ingress_complex(value)
+                                                    for value in column], bundle["b"])
+                for column in samples]
+    z_fixed = np.array([[complex(*value) for value in mf] for mf in filtered]).T
+    setup = (bundle, z_fixed, z * column_scale[:, None], gram_float * column_scale[None, :])
+    return setup, filtered, gram_float, z, model.zf_float(h, y)
+
+
+def split_configs():
+    everything = set(STEP_NAMES)
+    configs = {"as built": set(), "all exact": everything}
+    for name in STEP_NAMES:
+        configs[f"{name} exact"] = {name}
+        configs[f"only {name}"] = everything - {name}
+    # With di off its 14-bit rail, ei takes the rail instead and r misses
+    # the step, so the two rails are also taken together.
+    configs["step rails exact"] = set(STEP_RAILS)
+    configs["only step rails"] = everything - set(STEP_RAILS)
+    return configs
+
+
+def arithmetic_split(cases, failures):
+    """Per-user SQNR against the double-precision projection of the same w, form (a)."""
+    configs = split_configs()
+    results = {}
+    for name in ARITHMETIC_CASES:
+        sets, setups, symbols = cases[name]
+        for weight in (UNRELAXED_WEIGHT, RELEASE_WEIGHT):
+            signal = np.zeros(USERS)
+            error = {config: np.zeros(USERS) for config in configs}
+            present = np.zeros(USERS, dtype=bool)
+            railed = np.zeros(USERS, dtype=int)
+            steps = 0
+            for _, bundle, samples in setup_columns(sets, setups, symbols):
+                setup, filtered, gram_float, z, x_zf = split_setup(bundle, samples)
+                pairs = form_inverses(bundle, [weight] * len(IN_ORDER), True, 0)
+                if any(pair["free_sh"] < 0 for pair in pairs):
+                    failures.append(f"{name}: a pair takes the sh < 0 branch, so the split "
+                                    "is not that of the release")
+                x_double = projection_float(gram_float, z, IN_ORDER, weight_value(weight))
+                signal += np.sum(np.abs(x_zf) ** 2, axis=1)
+                present |= np.asarray(bundle["D"]) > 0
+                steps += 2 * model.SWEEPS * len(samples)
+                for config, exact in configs.items():
+                    x, clipped = split_projection(setup, pairs, weight, exact)
+                    error[config] += np.sum(np.abs(x / 4096 - x_double) ** 2, axis=1)
+                    if config == "as built":
+                        railed += clipped
+                        exact_model = np.array([[complex(*value) for value in
+                                                 projection(mf, bundle["S"], IN_ORDER, pairs)[0]]
+                                                for mf in filtered]).T
+                        mismatch = int(np.sum(exact_model != x))
+                        if mismatch:
+                            failures.append(f"{name}, w = {weight_text(weight)}: the float "
+                                            f"split differs from the bit-exact projection in "
+                                            f"{mismatch} estimates")
+                    if config == "all exact":
+                        scale = max(np.max(np.abs(x_double)), 1e-300)
+                        distance = np.max(np.abs(x / 4096 - x_double)) / scale
+                        if not distance < 1e-9:
+                            failures.append(f"{name}, w = {weight_text(weight)}: the exact "
+                                            f"split lies {distance:.1e} from double precision")
+            results[name, weight_text(weight)] = (present, {
+                config: [check_model.sqnr_db(signal[k], error[config][k]) for k in range(USERS)]
+                for config in configs}, railed, steps)
+    return results
+
+
+def contraction_study(args):
+    failures = []
+    folder = Path(args.release_cases)
+    names, problem = release_cases(folder)
+    if problem:
+        print(f"FAIL release 1.3 cases: {problem}")
+        print("contraction study FAILED")
+        return 1
+
+    form_names = [label for label, _, _ in FORMS]
+    measured = form_names + ROW_NAMES
+    every = measured + [ABSENT_OPTION]
+    tallies = {}
+    family_groups = {}
+
+    # CASES OF RELEASE 1.3
+    cases = {}
+    identical = {}
+    for name in names:
+        try:
+            sets, symbols = model.read_case(folder / name)
+            expected = model.read_hex(folder / name / "llr.hex")
+            setups = [model.set_setup(channel_set) for channel_set in sets]
+            released = case_beats(sets, setups, symbols, (False, 0))
+        except (OSError, ValueError, AssertionError, KeyError) as error:
+            failures.append(f"{name}: cannot be measured ({error})")
+            continue
+        if released != expected:
+            failures.append(f"{name}: release 1.3's clamp at w = 9/8 does not give the "
+                            "case's llr.hex")
+        identical[name] = case_beats(sets, setups, symbols, (True, 0)) == expected
+        cases[name] = (sets, setups, symbols)
+        tally = Tally(every)
+        for _, bundle, samples in setup_columns(sets, setups, symbols):
+            tables = form_tables(bundle, option=True)
+            tally.note_pairs(bundle, tables)
+            signal, errors = form_errors(bundle, samples, tables)
+            tally.note_users(bundle, signal, errors)
+        tallies[name] = tally
+
+    # SELECTION DRAW
+    for name, (sets, symbols, _) in fresh_cases().items():
+        label = f"draw set {0 if name == 'equal' else 1}"
+        tally = Tally(every)
+        for _, bundle, samples in bundle_columns(sets, symbols):
+            tables = form_tables(bundle, option=True)
+            tally.note_pairs(bundle, tables)
+            signal, errors = form_errors(bundle, samples, tables)
+            tally.note_users(bundle, signal, errors)
+        tallies[label] = tally
+
+    # FAMILIES OF SEED 7003
+    rng = np.random.default_rng(CLAMP_SEED)
+    families = []
+    for label, amplitudes, rhos in CLAMP_FAMILIES:
+        tally = Tally(measured)
+        groups = {group: Tally(measured) for group in CLAMP_GROUPS}
+        for bundle, samples in clamp_family(rng, amplitudes, rhos):
+            tables = form_tables(bundle)
+            branch = tally.note_pairs(bundle, tables)
+            if not branch:
+                continue
+            signal, errors = form_errors(bundle, samples, tables)
+            tally.note_branch(bundle, branch, signal, errors)
+            for i, j in branch:
+                unrelaxed = pair_inverse(bundle["S"], bundle["b"], i, j, UNRELAXED_WEIGHT)
+                group = groups[CLAMP_GROUPS[0] if unrelaxed["free_sh"] < 0 else CLAMP_GROUPS[1]]
+                group.pairs += 1
+                group.note_branch(bundle, [(i, j)], signal, errors)
+        tallies[label] = tally
+        family_groups[label] = groups
+        families.append(label)
+
+    # WEAK USER BESIDE A STRONG USER, SEED 7005
+    # Kept apart from the tallies above, because form (a) is expected not to
+    # contract on some of these pairs and that is a figure, not a failure.
+    weak_tallies = {half: Tally(measured) for half in WEAK_HALVES}
+    strong_tallies = {half: Tally(measured) for half in WEAK_HALVES}
+    for half, strong, bundle, samples in weak_family(np.random.default_rng(WEAK_SEED)):
+        tables = form_tables(bundle)
+        branch = weak_tallies[half].note_pairs(bundle, tables)
+        if not branch:
+            continue
+        signal, errors = form_errors(bundle, samples, tables)
+        weak_tallies[half].note_branch(bundle, branch, signal, errors)
+        strong_tallies[half].note_branch(bundle, branch, signal, errors, users=[strong])
+
+    # PARTIAL LOADS
+    load_labels, load_sets, load_symbols = load_cases()
+    loads = {}
+    load_tally = Tally(every)
+    for set_index, bundle, samples in bundle_columns(load_sets, load_symbols):
+        tables = form_tables(bundle, option=True)
+        load_tally.note_pairs(bundle, tables)
+        signal, errors = form_errors(bundle, samples, tables)
+        tally = loads.setdefault(set_index, Tally(every))
+        tally.note_users(bundle, signal, errors)
+    tallies["partial loads"] = load_tally
+
+    # TABLES: BRANCH PAIRS AND CONTRACTION
+    sources = [name for name in tallies]
+    print(f"Release 1.4 clamp forms at w = {weight_text(RELEASE_WEIGHT)}, pairs in order. "
+          f"(a) keeps s = max(len(m) - 11, 0) with sh = 0, (b) k also shifts the pass-1 "
+          f"sum left by min(-sh, k). Cases from {folder}: {', '.join(cases)}.")
+    rows = []
+    for name in sources:
+        tally = tallies[name]
+        rows.append([name, f"{tally.pairs}", f"{tally.free['-1']}", f"{tally.free['-2']}",
+                     f"{tally.free['lower']}",
+                     "-" if tally.lowest is None else f"{tally.lowest}",
+                     f"{tally.free['above 31']}"])
+    table(f"Pairs by free sh at w = {weight_text(RELEASE_WEIGHT)}",
+          ["source", "pairs", "-1", "-2", "lower", "lowest", "above 31"], rows)
+    lowest = min((tally.lowest for tally in tallies.values() if tally.lowest is not None),
+                 default=None)
+    above = sum(tally.free["above 31"] for tally in tallies.values())
+    print(f"Lowest free sh {lowest}, free sh above 31 in {above} pairs")
+
+    rows = []
+    for name in sources:
+        tally = tallies[name]
+        rows.append([name] + [f"{tally.eig[form]:.3f} ({tally.unstable[form]})"
+                              for form in form_names]
+                    + [" / ".join(f"{tally.saturated[form]}" for form in form_names)])
+    table("Largest max|eig(I - P G 2^(left-sh-16))| over every pair (pairs at 1 or more), "
+          "and branch pairs with a part at the 12-bit rail",
+          ["source"] + form_names + ["saturated"], rows)
+    for name in sources:
+        tally = tallies[name]
+        for i, j, free_sh, singular, radius in tally.diverging:
+            if singular:
+                print(f"{name}: pair ({i},{j}) at free sh {free_sh}, its determinant clamped "
+                      f"to 1, has max|eig| {radius:.4f} with (a)")
+        regular = [radius for *_, singular, radius in tally.diverging if not singular]
+        if regular:
+            failures.append(f"{name}: {len(regular)} pairs do not contract with the scaled "
+                            f"clamp (largest max|eig| {max(regular):.4f})")
+        if tally.saturated["(a)"]:
+            failures.append(f"{name}: {tally.saturated['(a)']} pairs in the branch have a part "
+                            "at the 12-bit rail with the scaled clamp")
+
+    # TABLES: SQNR OF THE FORMS
+    items = []
+    rows = []
+    for name in families:
+        figures = {form: tallies[name].figure(form, per_pair=True) for form in form_names}
+        items.append((name, figures))
+        rows.append([name, "both", f"{len(tallies[name].values['(a)'])}"]
+                    + [f"{figures[form][0]:.1f} / {figures[form][1]:.1f}" for form in form_names])
+        for group, tally in family_groups[name].items():
+            if not tally.values["(a)"]:
+                continue
+            rows.append(["", group, f"{len(tally.values['(a)'])}"]
+                        + ["{:.1f} / {:.1f}".format(*tally.figure(form, per_pair=True))
+                           for form in form_names])
+    for name in sources:
+        if name in families or name == "partial loads":
+            continue
+        figures = {form: tallies[name].figure(form) for form in form_names}
+        items.append((name, figures))
+        rows.append([name, "all users", f"{int(tallies[name].present.sum())}"]
+                    + [f"{figures[form][0]:.1f} / {figures[form][1]:.1f}" for form in form_names])
+    for name, figures in items:
+        for form, figure in figures.items():
+            if figure is None or not all(math.isfinite(value) for value in figure):
+                failures.append(f"{name}, {form}: no finite figure")
+    table("SQNR against ZF in dB, bit-exact fixed point, worst / mean user (families: users "
+          "of the pairs in the branch, per bundle)",
+          ["source", "users", "count"] + form_names, rows, left=2)
+
+    # MODEL HALF OF THE RULE
+    print()
+    chosen = []
+    for form in SHIFTED_FORMS:
+        changes = [(figures[form][0] - figures["(a)"][0], name) for name, figures in items]
+        raise_db, raised = max(changes)
+        fall_db, fallen = min(changes)
+        holds = raise_db >= RULE_RAISE_DB and fall_db >= -RULE_FALL_DB
+        print(f"Rule, model half, {form} against (a): largest raise of a worst user "
+              f"{raise_db:+.1f} dB ({raised}), largest fall {fall_db:+.1f} dB ({fallen}): "
+              + ("holds" if holds else "does not hold"))
+        if holds:
+            chosen.append(form)
+    print("RULE model half: " + (f"holds for {', '.join(chosen)}" if chosen
+                                 else "holds for no form (b), so form (a)"))
+
+    print()
+    for name, same in identical.items():
+        branch = sum(tallies[name].free[key] for key in ("-1", "-2", "lower"))
+        print(f"{name}: release 1.3's clamp gives llr.hex; (a) "
+              + ("gives it too" if same else "differs from it")
+              + f" ({branch} pairs in the branch)")
+
+    # TABLES: ARITHMETIC SPLIT
+    if all(name in cases for name in ARITHMETIC_CASES):
+        split = arithmetic_split(cases, failures)
+        for kind, title in (("exact", "the named step exact, the rest as built"),
+                            ("only", "only the named step inexact")):
+            names = STEP_NAMES + ["step rails"]
+            rows = []
+            for (name, label), (present, values, railed, steps) in split.items():
+                for k in range(USERS):
+                    if not present[k]:
+                        continue
+                    picked = [f"only {step}" if kind == "only" else f"{step} exact"
+                              for step in names]
+                    rows.append([name, f"{k}", label]
+                                + [cell(values[config][k]) for config in ["as built"] + picked]
+                                + ([cell(values["all exact"][k])] if kind == "only"
+                                   else [f"{railed[k]}/{steps}"]))
+            table(f"SQNR against the double-precision projection of the same w in dB, form (a), "
+                  f"{title}",
+                  ["case", "user", "w", "as built"] + names
+                  + (["all exact"] if kind == "only" else ["d at rail"]), rows, left=3)
+        print()
+        print("Steps: " + "; ".join(f"{name}, {text}" for name, text in STEPS)
+              + "; step rails, d rail and e rails together")
+    else:
+        failures.append(f"the arithmetic split needs the cases {', '.join(ARITHMETIC_CASES)}")
+
+    # TABLES: ABSENT-PAIR OPTION
+    rows = []
+    worst_sets = {}
+    for (load, down), set_index in zip(load_labels, range(len(load_labels))):
+        tally = loads[set_index]
+        figures = [tally.figure("(a)"), tally.figure(ABSENT_OPTION)]
+        worst_sets[load, down] = figures
+        rows.append([load, f"-{down} dB" if down else "equal"]
+                    + [f"{value[0]:.1f} / {value[1]:.1f}" for value in figures]
+                    + [f"{figures[1][0] - figures[0][0]:+.1f}"])
+    table(f"Partial loads, seed {LOAD_SEED}, form (a): worst / mean user, SQNR against ZF in dB",
+          ["load", f"u{LOAD_WEAK_USER}", f"w = {weight_text(RELEASE_WEIGHT)}", "option",
+           "change"], rows, left=2)
+    changes = [figures[1][0] - figures[0][0] for figures in worst_sets.values()]
+    lowest_relaxed = min(figures[0][0] for figures in worst_sets.values())
+    lowest_option = min(figures[1][0] for figures in worst_sets.values())
+    print(f"Worst user over the partial-load sets: {lowest_relaxed:.1f} dB at "
+          f"w = {weight_text(RELEASE_WEIGHT)}, {lowest_option:.1f} dB with the option. The "
+          f"option raises {sum(change > 0.05 for change in changes)} sets, lowers "
+          f"{sum(change < -0.05 for change in changes)} (largest fall {min(changes):+.1f} dB, "
+          f"largest raise {max(changes):+.1f} dB)")
+    rows = []
+    lowered = []
+    for name in sources:
+        if name in families or name == "partial loads":
+            continue
+        figures = [tallies[name].figure("(a)"), tallies[name].figure(ABSENT_OPTION)]
+        rows.append([name] + [f"{value[0]:.1f} / {value[1]:.1f}" for value in figures]
+                    + [f"{figures[1][0] - figures[0][0]:+.1f}"])
+        if figures[1][0] < figures[0][0] - 0.05:
+            lowered.append(name)
+    table("Full loads, form (a): worst / mean user, SQNR against ZF in dB",
+          ["source", f"w = {weight_text(RELEASE_WEIGHT)}", "option", "change"], rows)
+    print("Option against full loads: " + (f"lowers {', '.join(lowered)}" if lowered
+                                           else "lowers no full-load case"))
+
+    # TABLES: PER-ROW SHIFT AND THE WEAK-USER FAMILY
+    rows = []
+    for name, tally in weak_tallies.items():
+        rows.append([name, f"{tally.pairs}", f"{tally.free['-1']}", f"{tally.free['-2']}",
+                     f"{tally.free['lower']}",
+                     "-" if tally.lowest is None else f"{tally.lowest}",
+                     f"{tally.free['above 31']}"])
+    table(f"Weak user beside a strong user, seed {WEAK_SEED}, {WEAK_DRAWS} draws: pairs by "
+          f"free sh at w = {weight_text(RELEASE_WEIGHT)}",
+          ["source", "pairs", "-1", "-2", "lower", "lowest", "above 31"], rows)
+
+    rows = []
+    for name, tally in list(tallies.items()) + list(weak_tallies.items()):
+        rows.append([name] + [f"{tally.eig[form]:.3f} ({tally.unstable[form]})"
+                              for form in measured]
+                    + [f"{tally.erased[ROW_NAMES[1]]}"]
+                    + [" / ".join(f"{tally.saturated[form]}" for form in measured)])
+    table("Largest max|eig(I - P G 2^(left-sh-16))| over every pair that is not erased, G the "
+          "exact conj(S) block, users with S(k,k) >= 2 (pairs at 1 or more), erased pairs, and "
+          "branch pairs with a part at the 12-bit rail",
+          ["source"] + measured + ["erased", "saturated"], rows)
+
+    entries = []    # source, users, tally, per pair, forms not yet checked
+    for name in families:
+        entries.append((name, "both", tallies[name], True, ROW_NAMES))
+        for group, tally in family_groups[name].items():
+            if tally.values["(a)"]:
+                entries.append(("", group, tally, True, ROW_NAMES))
+    for name in WEAK_HALVES:
+        entries.append((name, "both", weak_tallies[name], True, measured))
+        entries.append(("", "strong", strong_tallies[name], True, measured))
+    for name in sources:
+        if name not in families and name != "partial loads":
+            entries.append((name, "all users", tallies[name], False, ROW_NAMES))
+    rows = []
+    source = ""
+    for name, users, tally, per_pair, unchecked in entries:
+        source = name or source
+        figures = {form: tally.figure(form, per_pair=per_pair) for form in measured}
+        count = len(tally.values["(a)"]) if per_pair else int(tally.present.sum())
+        rows.append([name, users, f"{count}"]
+                    + ["-" if figures[form] is None else "{:.1f} / {:.1f}".format(*figures[form])
+                       for form in measured])
+        for form in unchecked:
+            figure = figures[form]
+            if figure is None or not all(math.isfinite(value) for value in figure):
+                failures.append(f"{source}, {users}, {form}: no finite figure")
+    table("SQNR against ZF in dB, bit-exact fixed point, worst / mean user, with the per-row "
+          "shift and the weak-user family (families: users of the pairs in the branch, per "
+          "bundle; strong: the strong user alone)",
+          ["source", "users", "count"] + measured, rows, left=2)
+
+    # REVIEW PAIRS
+    rows = []
+    for label, sii, sjj, sij, sji, bi, bj in REVIEW_BRANCH_PAIRS:
+        gram = [[(0, 0)] * USERS for _ in range(USERS)]
+        gram[0][0] = (sii, 0)
+        gram[1][1] = (sjj, 0)
+        gram[0][1] = sij
+        gram[1][0] = sji
+        shifts = [bi, bj] + [0] * (USERS - 2)
+        row = [label]
+        for scaled, per_row in ((False, False), (True, False), (True, True)):
+            pair = pair_inverse(gram, shifts, 0, 1, RELEASE_WEIGHT, scaled_clamp=scaled, row_shift=per_row)
+            row.append(f"{pair['ii']} {pair['jj']} {contraction(gram, 0, 1, pair):.4f}")
+        rows.append(row[:1] + [f"{pair['free_sh']}"] + row[1:])
+    table("Typed-in pairs of the review, w = 9/8: Pii Pjj and max|eig| (G exact conj(S), users with "
+          "S(k,k) >= 2)", ["pair", "free sh", "release 1.3", "(a)", "per row"], rows)
+
+    for failure in failures:
+        print(f"FAIL {failure}")
+    if failures:
+        print("contraction study FAILED")
+        return 1
+    print("contraction study passed")
+    return 0
+
+
 # TABLES
 
 def worst(values):
@@ -694,9 +1471,20 @@ def main(argv):
                                      "fixed point and double precision against ZF.")
     parser.add_argument("--cases", default=str(model.CASES),
                         help="folder of the committed case files")
-    parser.add_argument("--break", dest="broken", choices=["lead"],
-                        help="add 1 to the divider's lead to see the w = 1 checks fail")
+    parser.add_argument("--break", dest="broken", choices=["lead", "clamp"],
+                        help="add 1 to the divider's lead to see the w = 1 checks fail, or "
+                        "take 1 from s in the scaled clamp to see the clamp checks fail")
+    parser.add_argument("--study", choices=["relaxation", "contraction"], default="relaxation",
+                        help="the choice of w (release 1.3), or the clamp forms of the "
+                        "sh < 0 branch, the arithmetic split and the absent-pair option "
+                        "(release 1.4)")
+    parser.add_argument("--release-cases", default=str(RELEASE_CASES),
+                        help="folder of release 1.3's case files, for --study contraction")
     args = parser.parse_args(argv)
+    global CLAMP_ERROR
+    CLAMP_ERROR = 1 if args.broken == "clamp" else 0
+    if args.study == "contraction":
+        return contraction_study(args)
     lead_error = 1 if args.broken == "lead" else 0
     failures = []
     inverses = inverse_stats()
