@@ -134,19 +134,36 @@ gds: final
 # RELAXED PAIR STEP
 # Release 1.3 is an ECO on release 1.2's final database: gates in free
 # sites, an incremental route and flavour swaps where the new gates' paths
-# need them (eco/relax.tcl). The stages before it stay release 1.2's.
-RELAX_IN := eco/relax.tcl eco/relax_cells.tcl eco/relax_route.tcl eco/relax_swaps.tcl eco/relax_finish.tcl \
-  eco/same_wires.py flow/common.tcl constraints/func.sdc constraints/shift.sdc $(DESIGN)/8_final.odb \
-  $(DESIGN)/8_final.def $(DESIGN)/8_final.spef
+# need them (eco/stage.tcl with eco/relax_cells.tcl). The stages before it
+# stay release 1.2's.
+ECO_STAGE_IN := eco/stage.tcl eco/route.tcl eco/swaps.tcl eco/finish.tcl eco/same_wires.py flow/common.tcl \
+  constraints/func.sdc constraints/shift.sdc
+RELAX_IN := $(ECO_STAGE_IN) eco/relax_cells.tcl $(DESIGN)/8_final.odb $(DESIGN)/8_final.def $(DESIGN)/8_final.spef
 RELAX_GDS_IN := scripts/stream_gds.py $(PLATFORM)/asap7.lyt $(DESIGN)/9_relax.def $(DESIGN)/9_relax.odb
 
 .PHONY: relax relax-gds
 relax: private FLOW_THREADS = $(ROUTE_THREADS)
 relax: final
-	$(call run_stage,$(DESIGN)/9_relax.odb,$(RELAX_IN),$(OPENROAD_STAGE) eco/relax.tcl,,$(call keeps_rules,9_relax))
+	$(call run_stage,$(DESIGN)/9_relax.odb,$(RELAX_IN),ECO_STAGE=9_relax ECO_START=8_final ECO_CELLS=relax_cells.tcl \
+	  $(OPENROAD_STAGE) eco/stage.tcl,,$(call keeps_rules,9_relax))
 
 relax-gds: relax
 	$(call run_stage,$(DESIGN)/9_relax.gds,$(RELAX_GDS_IN),python3 scripts/stream_gds.py $(DESIGN)/9_relax.def $(DESIGN)/9_relax.gds,9_relax_gds)
+
+# SCALED CLAMP
+# Release 1.4 is an ECO on release 1.3's database by the same stage script
+# (eco/clamp_cells.tcl adds its cells).
+CLAMP_IN := $(ECO_STAGE_IN) eco/clamp_cells.tcl eco/branch_net.py $(DESIGN)/1_synth.v $(DESIGN)/9_relax.odb $(DESIGN)/9_relax.def $(DESIGN)/9_relax.spef
+CLAMP_GDS_IN := scripts/stream_gds.py $(PLATFORM)/asap7.lyt $(DESIGN)/10_clamp.def $(DESIGN)/10_clamp.odb
+
+.PHONY: clamp clamp-gds
+clamp: private FLOW_THREADS = $(ROUTE_THREADS)
+clamp: relax
+	$(call run_stage,$(DESIGN)/10_clamp.odb,$(CLAMP_IN),ECO_STAGE=10_clamp ECO_START=9_relax ECO_CELLS=clamp_cells.tcl \
+	  $(OPENROAD_STAGE) eco/stage.tcl,,$(call keeps_rules,10_clamp))
+
+clamp-gds: clamp
+	$(call run_stage,$(DESIGN)/10_clamp.gds,$(CLAMP_GDS_IN),python3 scripts/stream_gds.py $(DESIGN)/10_clamp.def $(DESIGN)/10_clamp.gds,10_clamp_gds)
 
 # CHECKS
 .PHONY: ci-flow early check bench mutants test
@@ -181,7 +198,7 @@ mutants:
 # Every part runs, so that one failure does not hide the others.
 test:
 	@failed=""; \
-	for target in mutants ci-flow early check eco-bench eco-model-check; do \
+	for target in mutants ci-flow early check clamp-bench eco-model-check clamp-model-check; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make test failed:$$failed"; exit 1; fi
@@ -189,7 +206,7 @@ test:
 # BACK-END CHECKS
 # Clock insertion and skew over every core_clk sink at both corners, after
 # the tree and on the final routed design, and no shape above M7 in the GDS.
-.PHONY: clock-report final-check gds-check picture relax-picture signoff signoff-1.2
+.PHONY: clock-report final-check gds-check picture relax-picture clamp-picture signoff signoff-1.2
 clock-report: final
 	@failed=""; \
 	for stage in 6_cts 8_final; do \
@@ -216,10 +233,15 @@ relax-picture: relax
 	klayout -zz -rd def_file=$(DESIGN)/9_relax.def -rd png=runs/det_slice_route.png \
 	  -rd platform=$(PLATFORM) -r scripts/layout_picture.py
 
+# The picture of release 1.4.
+clamp-picture: clamp
+	klayout -zz -rd def_file=$(DESIGN)/10_clamp.def -rd png=runs/det_slice_route.png \
+	  -rd platform=$(PLATFORM) -r scripts/layout_picture.py
+
 # IR MAPS
 # Sign-off's static drop per supply pin as a picture for runs/: make ir-map
 # after make signoff. VDD is 0.7 V at the typical corner that sign-off uses.
-IR_DIR ?= build/signoff-eco-full/ir
+IR_DIR ?= build/signoff-clamp-full/ir
 SUPPLY_VOLTS ?= 0.7
 
 .PHONY: ir-map
@@ -262,17 +284,30 @@ views: final gds
 # make signoff-1.2 SIGNOFF_FLAGS=--record renews its rows of runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff-1.2: gds
-	@failed=""; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff-full || failed="$$failed signoff"; \
-	for target in clock-report final-check gds-check scan-sim xcheck views model-check; do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff-1.2 failed:$$failed"; exit 1; fi
+	$(call release_checks,$(CONFIG),build/signoff-full,clock-report final-check gds-check scan-sim xcheck views \
+	  model-check)
 
 # RELEASE 1.3
 # The relaxed pair step on release 1.2's database. The project's own checks
 # run on the ECO's database and on the patched copy of the RTL.
 RELAX_VIEWS := build/eco-views
+
+# flow/views.tcl takes its paths from its own place, so a copy of it runs
+# in a folder whose final database is the ECO's. build/ can be a link, so
+# the link to the constraints is absolute. $(1) stage, $(2) folder
+define eco_views
+	rm -rf $(2)
+	@mkdir -p $(2)/flow $(2)/build/det_slice $(LOGS)
+	cp flow/views.tcl $(2)/flow/
+	ln -s $(CURDIR)/constraints $(2)/constraints
+	ln -s ../../platform $(2)/build/platform
+	ln -s ../../../det_slice/$(1).odb $(2)/build/det_slice/8_final.odb
+	for corner in slow fast; do \
+	  VIEWS_CORNER=$$corner $(OPENROAD_STAGE) $(2)/flow/views.tcl 2>&1 | tee $(LOGS)/views_$(1)_$$corner.log; \
+	done
+	cp $(DESIGN)/$(1).gds $(2)/build/det_slice/views/det_slice.gds
+	tclsh scripts/check_views.tcl $(2)/build/det_slice/views 2>&1 | tee $(LOGS)/check_views_$(1).log
+endef
 
 .PHONY: relax-clock-report relax-final-check relax-gds-check relax-scan-sim relax-xcheck relax-views
 relax-clock-report: relax
@@ -291,44 +326,78 @@ relax-scan-sim: relax
 relax-xcheck: eco-copy
 	$(MAKE) --no-print-directory xcheck RTL="$(ECO_RTL)" XCHECK_DIR=$(VERIF)/xcheck-eco
 
-# flow/views.tcl takes its paths from its own place, so a copy of it runs
-# in a folder whose final database is the ECO's. build/ can be a link, so
-# the link to the constraints is absolute.
 relax-views: relax-gds
-	rm -rf $(RELAX_VIEWS)
-	@mkdir -p $(RELAX_VIEWS)/flow $(RELAX_VIEWS)/build/det_slice $(LOGS)
-	cp flow/views.tcl $(RELAX_VIEWS)/flow/
-	ln -s $(CURDIR)/constraints $(RELAX_VIEWS)/constraints
-	ln -s ../../platform $(RELAX_VIEWS)/build/platform
-	ln -s ../../../det_slice/9_relax.odb $(RELAX_VIEWS)/build/det_slice/8_final.odb
-	for corner in slow fast; do \
-	  VIEWS_CORNER=$$corner $(OPENROAD_STAGE) $(RELAX_VIEWS)/flow/views.tcl 2>&1 | tee $(LOGS)/views_9_relax_$$corner.log; \
-	done
-	cp $(DESIGN)/9_relax.gds $(RELAX_VIEWS)/build/det_slice/views/det_slice.gds
-	tclsh scripts/check_views.tcl $(RELAX_VIEWS)/build/det_slice/views 2>&1 | tee $(LOGS)/check_views_9_relax.log
+	$(call eco_views,9_relax,$(RELAX_VIEWS))
 
-# The whole flow from a clean checkout to release 1.3's GDS, then its
-# sign-off and the project's own checks. Every part runs, so that one
-# failure does not hide the others. make signoff SIGNOFF_FLAGS=--record
-# renews release 1.3's rows of runs/signoff.csv.
-signoff: relax-gds eco-copy eco-synth
+# Every part runs, so that one failure does not hide the others. A target
+# that make cannot find counts as failed. $(1) sign-off configuration,
+# $(2) sign-off folder, $(3) own checks
+define release_checks
 	@failed=""; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff-eco-full || failed="$$failed signoff"; \
-	for target in relax-clock-report relax-final-check relax-gds-check relax-scan-sim relax-xcheck relax-views \
-	  eco-model-check; do \
+	$(SIGNOFF) run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(2) || failed="$$failed signoff"; \
+	for target in $(3); do \
 	  if $(MAKE) --no-print-directory -n $$target > /dev/null 2>&1; then \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	  else \
-	    echo "make signoff: no target $$target"; failed="$$failed $$target"; \
+	    echo "make $@: no target $$target"; failed="$$failed $$target"; \
 	  fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "make $@ failed:$$failed"; exit 1; fi
+endef
+
+# Release 1.3's sign-off. make signoff-1.3 SIGNOFF_FLAGS=--record renews
+# its rows of runs/signoff.csv.
+.PHONY: signoff-1.3
+signoff-1.3: relax-gds eco-copy eco-synth
+	$(call release_checks,$(ECO_CONFIG),build/signoff-eco-full,relax-clock-report relax-final-check \
+	  relax-gds-check relax-scan-sim relax-xcheck relax-views eco-model-check)
+
+# RELEASE 1.4
+# The scaled clamp on release 1.3's database, with the same checks and the
+# reports.
+CLAMP_VIEWS := build/clamp-views
+
+.PHONY: clamp-clock-report clamp-final-check clamp-gds-check clamp-scan-sim clamp-xcheck clamp-views clamp-reports
+clamp-clock-report: clamp
+	CLOCK_REPORT_STAGE=10_clamp $(OPENROAD_STAGE) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_10_clamp.log
+
+clamp-final-check: clamp
+	FLOORPLAN_CHECK_DB=$(DESIGN)/10_clamp.odb $(OPENROAD_STAGE) scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(LOGS)/check_10_clamp.log
+
+clamp-gds-check: clamp-gds
+	python3 scripts/check_gds_layers.py $(DESIGN)/10_clamp.gds 2>&1 | tee $(LOGS)/check_gds_layers_10_clamp.log
+
+clamp-scan-sim: clamp
+	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=10_clamp
+
+clamp-xcheck: clamp-copy
+	$(MAKE) --no-print-directory xcheck RTL="$(CLAMP_RTL)" XCHECK_DIR=$(VERIF)/xcheck-clamp
+
+clamp-views: clamp-gds
+	$(call eco_views,10_clamp,$(CLAMP_VIEWS))
+
+clamp-reports: clamp
+	@mkdir -p $(LOGS)
+	rm -rf $(DESIGN)/reports-10_clamp
+	for corner in slow fast; do \
+	  REPORTS_STAGE=10_clamp REPORTS_CORNER=$$corner $(OPENROAD_STAGE) scripts/reports.tcl 2>&1 \
+	    | tee $(LOGS)/reports_10_clamp_$$corner.log; \
+	done
+
+# The whole flow from a clean checkout to release 1.4's GDS, then its
+# sign-off and the project's own checks. make signoff SIGNOFF_FLAGS=--record
+# renews release 1.4's rows of runs/signoff.csv.
+signoff: clamp-gds clamp-copy clamp-synth
+	$(call release_checks,$(CLAMP_CONFIG),build/signoff-clamp-full,clamp-clock-report clamp-final-check \
+	  clamp-gds-check clamp-scan-sim clamp-xcheck clamp-views clamp-reports clamp-own-mutants clamp-model-check)
 
 # CLEAN
 .PHONY: clean
 clean:
 	rm -rf $(PLATFORM) $(DESIGN) build/signoff-ci-flow build/signoff-early build/signoff-bench build/signoff-mutants \
-	  build/signoff-full build/eco build/eco-views build/signoff-eco-bench build/signoff-eco-mutants build/signoff-eco-full
+	  build/signoff-full build/eco build/eco-views build/signoff-eco-bench build/signoff-eco-mutants build/signoff-eco-full \
+	  build/clamp build/clamp-views build/signoff-clamp-bench build/signoff-clamp-mutants build/signoff-clamp-full
 
 # VERIFICATION SCRIPTS
 -include tests/verif.mk

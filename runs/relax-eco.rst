@@ -4,7 +4,11 @@ Relaxed pair step: ECO
 The ECO puts the relaxed pair step (plan, Relaxed pair step) into release
 1.2's final database ``8_final.odb``. ``make relax`` runs
 ``eco/relax.tcl``, which adds the gates, routes incrementally, looks for
-flavour swaps and writes ``9_relax.odb``, its DEF and extraction.
+flavour swaps and writes ``9_relax.odb``, its DEF and extraction. (For
+release 1.4 the stage's scripts were split into ``eco/stage.tcl``,
+``route.tcl``, ``swaps.tcl`` and ``finish.tcl``, shared by both ECOs, with
+``eco/relax_cells.tcl`` for this one's cells. The stage built again with
+them printed the same summary lines as below.)
 ``make relax-gds`` streams the GDS. Two runs were made, both with 12
 threads on the database of this pass, and both reached the final database.
 

@@ -16,8 +16,14 @@ set kit_corner [dict get $kit_corners $corner]
 # PATHS
 set platform_dir $root/build/platform
 set design_dir $root/build/det_slice
-set report_dir $design_dir/reports
 set stage 8_final
+if {[info exists ::env(REPORTS_STAGE)]} {
+  set stage $::env(REPORTS_STAGE)
+}
+set report_dir $design_dir/reports
+if {$stage ne "8_final"} {
+  set report_dir $design_dir/reports-$stage
+}
 set top det_slice
 set macro_masters {fakeram_256x64 fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46}
 file mkdir $report_dir

@@ -14,11 +14,12 @@ start = "build/det_slice/9_relax.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
 # GOALS
-# 19 gates: ten for len(m) - 11, three for the select and one AO22 for each
-# of s_hold's bits 0 to 5. The planned nets are their 19 outputs, the 6
-# len_max nets, the 5 sh nets and the 6 old s nets that gain or lose a pin,
-# 36 in all, and the router may move about as many neighbours to fit them
-# in (release 1.3 moved 32 for 71 planned).
+# 19 gates: ten for len(m) - 11, two drivers of the branch select, one AO32
+# for each of s_hold's bits 0 to 5 and one gate for its sign bits. The
+# planned nets are their 19 outputs and the 14 nets that gain or lose a pin
+# (6 of len_max, the branch net and 7 of the old s), 33 in all, and the
+# router may move about as many neighbours to fit them in (release 1.3
+# moved 32 for 71 planned).
 [[goal]]
 figure = "cells_added"
 max = 24
