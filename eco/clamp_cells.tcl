@@ -51,9 +51,11 @@ global_route -start_incremental
 set flavour ASAP7_75t_L
 set home [$hold_flop(0) getLocation]
 
+# A net and a cell of one name cannot stand side by side in the netlist
+# that sign-off writes, so the nets end in _out.
 proc gate {name master pins} {
   set inst [add_cell clamp_$name ${master}_$::flavour $::home]
-  set out [add_net clamp_$name]
+  set out [add_net clamp_${name}_out]
   dict for {pin net} $pins {
     connect $inst $pin $net
   }
@@ -87,7 +89,7 @@ set take_new [gate take_new INVx3 [list A $outside]]
 for {set bit 0} {$bit < $s_bits} {incr bit} {
   set home [$hold_flop($bit) getLocation]
   set mux [add_cell clamp_s_$bit AO32x1_$flavour $home]
-  set new_s [add_net clamp_s_$bit]
+  set new_s [add_net clamp_s_${bit}_out]
   [$hold_flop($bit) findITerm D] disconnect
   connect $mux A1 $take_new
   connect $mux A2 $c($bit)
