@@ -568,3 +568,14 @@ the LLR interface do not.
 
 Sign-off's full run and its release run both end in SIGNOFF PASS, on
 release 1.2 and on release 1.3.
+
+Release 1.4 (commit ``5083ac4``) adds the scaled clamp of the pair
+inverses as a second ECO of 19 cells on release 1.3's database, with
+``make clamp-views`` for its views in
+``build/clamp-views/build/det_slice/views/``. Ports, pins, pin order,
+outline, clock tree and placement are release 1.3's, and so is the LLR
+interface. Its sign-off runs had not ended when this pass stopped
+(``runs/release-1.4.rst``), so the figures above stay release 1.3's. Its
+review left two findings open: a strong user beside a partner 40 dB or
+more down gets its parts rounded toward 0, and pairs near a correlation of
+1 can still fail to contract (review rows RY-1 and RY-2).

@@ -135,6 +135,16 @@ costs the pair-alone family 4.8 dB at its worst user and 4.3 dB at its
 mean. Against release 1.3's clamp, form (a) raises the worst user of the
 three families by 19.8, 12.3 and 11.0 dB.
 
+The timing half was measured on release 1.3's final database with
+``eco/pass1_slack.tcl``. The registers that catch pass 1's rounded steps
+keep 13.9 ps (``d_word``), 19.7 ps (``e_hold``) and 17.9 ps (``delta``)
+of setup slack at SS. One mux level of the library takes 19 to 21 ps on
+that path at SS (AOI22, NOR2), so the shifter would not fit there either::
+
+    pass1 slack: d_word, 112 D pins, worst setup 13.9 ps at SS
+    pass1 slack: e_hold, 72 D pins, worst setup 19.7 ps at SS
+    pass1 slack: delta, 24 D pins, worst setup 17.9 ps at SS
+
 Arithmetic loss of the relaxed step (model_relax_arithmetic)
 ------------------------------------------------------------
 
@@ -367,12 +377,12 @@ the routed database. The erasure was modelled only.
 Not run
 -------
 
-- RTL, bench, synthesis and timing of either form. The timing half of the
-  rule is measured elsewhere.
+- RTL, bench and synthesis of form (b). Form (a)'s are in the run records
+  *Scaled clamp: ECO* and *Release 1.4*.
 - LLRs and bit errors of the forms, apart from the comparison with
   release 1.3's ``llr.hex``, and double-precision figures of the forms.
-- The generated case of the change plan with pairs at a free ``sh`` of -1,
-  -2 and lower. The seed 7003 families stand in for it here.
+- The generated case ``branch`` (pairs at a free ``sh`` of -1 to -3) is
+  run by the model check of the patched copy, not by this study.
 - A fix for pair (6,7) of ``smalldet`` other than the erasure. Why (b)
   lowers the pair-alone family was not examined.
 - RTL, bench and timing of the per-row shift and the erasure, and LLRs

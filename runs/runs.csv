@@ -38,3 +38,7 @@ relax-model-study,not recorded,model,not recorded,not recorded,not recorded,not 
 relax-1,96389,9_relax,0.2,0.0,7.2,0,0 markers,not recorded,6479,661.4,relax-eco.rst
 relax-2,96389,9_relax,0.2,0.0,7.2,0,0 markers,16182,6479,661.4,relax-eco.rst
 release-1.3,96267,9_relax,0.21,0.0,7.2,0,0 markers,16182,6479,661.4,release-1.3.rst
+contraction-model-study,not recorded,model,not recorded,not recorded,not recorded,not recorded,not run,not recorded,not recorded,not recorded,contraction-model.rst
+clamp-1,95925,10_clamp cells,-52.1 (estimate at s_hold),not recorded,not recorded,not recorded,not run,not recorded,not recorded,not recorded,clamp-eco.rst
+clamp-2,95925,10_clamp,0.2,0.0,7.2,0,0 markers,not recorded,6479,661.4,clamp-eco.rst
+clamp-3,95925,10_clamp,0.2,0.0,7.2,0,0 markers,not recorded,6479,661.4,release-1.4.rst

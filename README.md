@@ -25,6 +25,21 @@ ZF. The project's own checks pass, apart from the model check's two listed
 misses. Release 1.2 (commit `035446f`, `runs/release-1.2.rst`) stays
 buildable and signed off with `make signoff-1.2`.
 
+**Release 1.4, built, sign-off under way.** Release 1.4 (commit
+`5083ac4`) is release 1.3 with the scaled clamp of the pair inverses, a
+second ECO of 19 cells on release 1.3's final database that keeps each pair
+step contracting where release 1.3 let the parts of a pair inverse
+saturate one by one (review row RX-1). Ports, pins, outline, clock tree and
+placement are unchanged (sign-off's `frozen` passes), 0 router markers,
++8.6 ps of setup through the new cells at SS, and the design keeps +0.2 ps
+of setup and +7.2 ps of hold. Outputs of the channel cases equal release
+1.3's bit for bit, and the largest contraction of a pair step over every
+case is 0.999 (1.092 with release 1.3's clamp). Its full sign-off run had
+passed 19 checks (size, structure, bench, design, crossings, coverage, equiv, placement, frozen, grid, rtl, lvs, power, gatesim, electrical, parasitics, slack, corners, macros) when this pass ended, with none failed, and its release run
+had not ended (`runs/release-1.4.rst`). Until both end in SIGNOFF PASS,
+release 1.3 stays the release. The review of the change left two high
+findings open (RY-1 and RY-2, below).
+
 ## Targets and measured results
 
 Figures come from release 1.3 (commit `3c51a4c`) unless the last column
@@ -89,8 +104,15 @@ Closed:
   a review of the change (`doc/design_review.rst`, RX-1 to RX-6), the
   change stated bit-exactly (`doc/plan.rst`, Relaxed pair step), the patch
   in `eco/` with its bench, mutants and coverage on the patched copy, and
-  the ECO stage on release 1.2's database (`eco/relax*.tcl`,
-  `runs/relax-eco.rst`).
+  the ECO stage on release 1.2's database (`eco/stage.tcl`,
+  `eco/relax_cells.tcl`, `runs/relax-eco.rst`).
+- Release 1.4's scaled clamp: the model study of two forms with the rule
+  that chose between them (`runs/contraction-model.rst`), a review of the
+  change (RY-1 to RY-9), the change stated bit-exactly (`doc/plan.rst`,
+  Scaled clamp), the second patch with the case `branch`, the contraction
+  figure of the model check and mutants of the changed logic, and the ECO
+  stage on release 1.3's database (`eco/clamp_cells.tcl`,
+  `runs/clamp-eco.rst`). RX-1 is closed and RX-2 decided (not built).
 
 Open (with its figure in `signoff/pending`):
 
@@ -101,12 +123,19 @@ Open (with its figure in `signoff/pending`):
   (`doc/plan.rst`, Measured loss).
 - With the relaxed step, four users of the strong and wide cases lie 38.1
   to 39.9 dB from the double-precision relaxed projection, against the
-  model check's 40 dB.
+  model check's 40 dB. The cause is the 14-bit rail of the pass-1 step,
+  which the relaxed step reaches more often, in the projection unit.
+- Release 1.4's scaled clamp shares one ``s`` between both rows of a pair
+  inverse. Beside a partner 40 dB or more down, a strong user's parts round
+  to a few LSB or to 0: over a drawn family of such pairs its mean falls
+  from 51.9 to 9.0 dB against ZF, and 13 of 184 pairs still reach a
+  contraction of 1.000 to 1.047 (review rows RY-1 and RY-2, row
+  ``study_contraction``). A part shift for each row mends it in the model
+  and needs about 12 flops and 130 gates, an RTL change rather than an ECO.
 
-Open without a row, from the review of the change: with one to three users
-scheduled, each alone in its pair, the relaxed step detects worse than
-release 1.2's (RX-2), and a badly conditioned pair can take the branch
-``sh < 0`` more often (RX-1).
+With one to three users scheduled, each alone in its pair, the relaxed
+step detects worse than release 1.2's (RX-2). Keeping ``w = 1`` for such
+pairs was modelled and not built, since it lowers the case absent.
 
 Not met, without a sign-off check: the hold cell count, 6,479 against the
 review's budget of about 5,000 (DR-10, `runs/release-1.2.rst`).
@@ -125,22 +154,24 @@ The test command, which CI runs:
 
 It runs the bench with mutants and coverage, the flow through global
 placement with its checks, the early sign-off run on the placed database,
-the floorplan and scan check, and the bench and model check of release
-1.3's patched copy.
+the floorplan and scan check, the bench of release 1.4's patched copy and
+the model checks of releases 1.3 and 1.4.
 
 | target | what it does |
 |---|---|
 | `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the flow up to that stage; a stage runs again only when the content of its inputs changes |
 | `make relax`, `make relax-gds` | release 1.3: the ECO stage on release 1.2's final database (`build/det_slice/9_relax.odb`) and its GDS |
-| `make signoff` | release 1.3: the whole flow to the ECO's GDS, the full sign-off run of `signoff/det_slice_eco.toml` and the project's own checks on the ECO's database and the patched copy (hours); `SIGNOFF_FLAGS=--record` renews its rows of `runs/signoff.csv` |
-| `make signoff-1.2` | the same for release 1.2 and `signoff/det_slice.toml` |
-| `make eco-copy`, `make eco-synth`, `make eco-bench`, `make eco-mutants` | the patched copy of the RTL, model, bench and cases in `build/eco/`, its synthesis (the reference for equivalence), and its bench with mutants and coverage |
-| `make model-check`, `make eco-model-check` | the model check of release 1.2 and of the patched copy; a miss that `signoff/pending` lists is reported as a listed miss |
-| `make relax-views`, `make views` | hand-off views of release 1.3 in `build/eco-views/build/det_slice/views/`, and of release 1.2 in `build/det_slice/views/` (`doc/integration.rst`) |
-| `make reports` | timing of both modes at SS and FF and the static drop of each rail, in `build/det_slice/reports/` (`doc/integration.rst`) |
+| `make clamp`, `make clamp-gds` | release 1.4: the ECO stage on release 1.3's database (`build/det_slice/10_clamp.odb`) and its GDS |
+| `make signoff` | release 1.4: the whole flow to the second ECO's GDS, the full sign-off run of `signoff/det_slice_clamp.toml` and the project's own checks on its database and patched copy, reports included (hours); `SIGNOFF_FLAGS=--record` renews its rows of `runs/signoff.csv` |
+| `make signoff-1.3`, `make signoff-1.2` | the same for release 1.3 (`signoff/det_slice_eco.toml`) and release 1.2 (`signoff/det_slice.toml`) |
+| `make eco-copy`, `make eco-synth`, `make eco-bench`, `make eco-mutants` | release 1.3's patched copy of the RTL, model, bench and cases in `build/eco/`, its synthesis (the reference for equivalence), and its bench with mutants and coverage |
+| `make clamp-copy`, `make clamp-synth`, `make clamp-bench`, `make clamp-mutants`, `make clamp-own-mutants` | the same for release 1.4 in `build/clamp/`, and the hand-written mutants of the changed logic |
+| `make model-check`, `make eco-model-check`, `make clamp-model-check` | the model check of releases 1.2, 1.3 and 1.4; a miss that `signoff/pending` lists is reported as a listed miss |
+| `make clamp-views`, `make relax-views`, `make views` | hand-off views of release 1.4 in `build/clamp-views/build/det_slice/views/`, of release 1.3 in `build/eco-views/...`, and of release 1.2 in `build/det_slice/views/` (`doc/integration.rst`) |
+| `make clamp-reports`, `make reports` | timing of both modes at SS and FF and the static drop of each rail, of release 1.4 in `build/det_slice/reports-10_clamp/` and of release 1.2 in `build/det_slice/reports/` (`doc/integration.rst`) |
 | `make scan-sim`, `make scan-sim-bad` | scan shift through every chain of the final netlist, and the same on a broken chain |
 | `make xcheck`, `make xcheck-bad` | four-state run: no control output unknown after reset |
 | `make clock-report` | insertion delay, skew and port-register skew over every `core_clk` sink at SS and FF, and clock-pin slew at TT, after the tree and after routing |
 | `make final-check`, `make gds-check`, `make gds-check-bad` | floorplan, scan and SLVT check on the final database; no shape above M7 in the GDS |
-| `make relax-clock-report`, `make relax-final-check`, `make relax-gds-check`, `make relax-scan-sim`, `make relax-xcheck` | the own checks above on release 1.3's database, GDS and patched RTL |
-| `make ir-map`, `make relax-picture`, `make picture` | pictures of sign-off's static drop per pin and of the routed layout of release 1.3 or 1.2, in `runs/` |
+| `make clamp-clock-report`, `make clamp-final-check`, `make clamp-gds-check`, `make clamp-scan-sim`, `make clamp-xcheck` (and the same with `relax-`) | the own checks above on release 1.4's (1.3's) database, GDS and patched RTL |
+| `make ir-map`, `make clamp-picture`, `make relax-picture`, `make picture` | pictures of sign-off's static drop per pin and of the routed layout of release 1.4, 1.3 or 1.2, in `runs/` |
