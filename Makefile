@@ -165,6 +165,25 @@ clamp: relax
 clamp-gds: clamp
 	$(call run_stage,$(DESIGN)/10_clamp.gds,$(CLAMP_GDS_IN),python3 scripts/stream_gds.py $(DESIGN)/10_clamp.def $(DESIGN)/10_clamp.gds,10_clamp_gds)
 
+# PART SHIFT FOR EACH ROW
+# Release 1.5 is an ECO on release 1.4's database by the same stage script.
+# eco/row_cells.tcl finds the nets that the new logic reads, maps
+# eco/row_shift_logic.sv, adds twelve scan flops on len_max's clock leaf and
+# their chains, and writes the new chain file beside the database.
+ROWSHIFT_IN := $(ECO_STAGE_IN) eco/row_cells.tcl eco/row_nets.py eco/row_plan.py eco/netlist_sim.py \
+  eco/row_synth.tcl eco/row_shift_logic.sv flow/scan.tcl $(DESIGN)/10_clamp.odb $(DESIGN)/10_clamp.def \
+  $(DESIGN)/10_clamp.spef
+ROWSHIFT_GDS_IN := scripts/stream_gds.py $(PLATFORM)/asap7.lyt $(DESIGN)/11_rowshift.def $(DESIGN)/11_rowshift.odb
+
+.PHONY: rowshift rowshift-gds
+rowshift: private FLOW_THREADS = $(ROUTE_THREADS)
+rowshift: clamp
+	$(call run_stage,$(DESIGN)/11_rowshift.odb,$(ROWSHIFT_IN),ECO_STAGE=11_rowshift ECO_START=10_clamp \
+	  ECO_CELLS=row_cells.tcl $(OPENROAD_STAGE) eco/stage.tcl,,$(call keeps_rules,11_rowshift))
+
+rowshift-gds: rowshift
+	$(call run_stage,$(DESIGN)/11_rowshift.gds,$(ROWSHIFT_GDS_IN),python3 scripts/stream_gds.py $(DESIGN)/11_rowshift.def $(DESIGN)/11_rowshift.gds,11_rowshift_gds)
+
 # CHECKS
 .PHONY: ci-flow early check bench mutants test
 # The flow's own reading of the SDC names every object that matches nothing.
@@ -198,7 +217,7 @@ mutants:
 # Every part runs, so that one failure does not hide the others.
 test:
 	@failed=""; \
-	for target in mutants ci-flow early check clamp-bench eco-model-check clamp-model-check; do \
+	for target in mutants ci-flow early check rowshift-bench rowshift-model-check; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make test failed:$$failed"; exit 1; fi
@@ -241,7 +260,7 @@ clamp-picture: clamp
 # IR MAPS
 # Sign-off's static drop per supply pin as a picture for runs/: make ir-map
 # after make signoff. VDD is 0.7 V at the typical corner that sign-off uses.
-IR_DIR ?= build/signoff-clamp-full/ir
+IR_DIR ?= build/signoff-rowshift-full/ir
 SUPPLY_VOLTS ?= 0.7
 
 .PHONY: ir-map
@@ -277,6 +296,7 @@ views: final gds
 	  VIEWS_CORNER=$$corner $(OPENROAD_STAGE) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
 	done
 	cp $(DESIGN)/8_final.gds $(VIEWS)/det_slice.gds
+	cp $(DESIGN)/chains.txt $(VIEWS)/det_slice.chains.txt
 	tclsh scripts/check_views.tcl $(VIEWS) 2>&1 | tee $(LOGS)/check_views.log
 
 # RELEASE 1.2
@@ -294,7 +314,8 @@ RELAX_VIEWS := build/eco-views
 
 # flow/views.tcl takes its paths from its own place, so a copy of it runs
 # in a folder whose final database is the ECO's. build/ can be a link, so
-# the link to the constraints is absolute. $(1) stage, $(2) folder
+# the link to the constraints is absolute. $(1) stage, $(2) folder, $(3)
+# chain file
 define eco_views
 	rm -rf $(2)
 	@mkdir -p $(2)/flow $(2)/build/det_slice $(LOGS)
@@ -306,6 +327,7 @@ define eco_views
 	  VIEWS_CORNER=$$corner $(OPENROAD_STAGE) $(2)/flow/views.tcl 2>&1 | tee $(LOGS)/views_$(1)_$$corner.log; \
 	done
 	cp $(DESIGN)/$(1).gds $(2)/build/det_slice/views/det_slice.gds
+	cp $(3) $(2)/build/det_slice/views/det_slice.chains.txt
 	tclsh scripts/check_views.tcl $(2)/build/det_slice/views 2>&1 | tee $(LOGS)/check_views_$(1).log
 endef
 
@@ -327,7 +349,7 @@ relax-xcheck: eco-copy
 	$(MAKE) --no-print-directory xcheck RTL="$(ECO_RTL)" XCHECK_DIR=$(VERIF)/xcheck-eco
 
 relax-views: relax-gds
-	$(call eco_views,9_relax,$(RELAX_VIEWS))
+	$(call eco_views,9_relax,$(RELAX_VIEWS),$(DESIGN)/chains.txt)
 
 # Every part runs, so that one failure does not hide the others. A target
 # that make cannot find counts as failed. $(1) sign-off configuration,
@@ -375,7 +397,7 @@ clamp-xcheck: clamp-copy
 	$(MAKE) --no-print-directory xcheck RTL="$(CLAMP_RTL)" XCHECK_DIR=$(VERIF)/xcheck-clamp
 
 clamp-views: clamp-gds
-	$(call eco_views,10_clamp,$(CLAMP_VIEWS))
+	$(call eco_views,10_clamp,$(CLAMP_VIEWS),$(DESIGN)/chains.txt)
 
 clamp-reports: clamp
 	@mkdir -p $(LOGS)
@@ -385,19 +407,70 @@ clamp-reports: clamp
 	    | tee $(LOGS)/reports_10_clamp_$$corner.log; \
 	done
 
-# The whole flow from a clean checkout to release 1.4's GDS, then its
-# sign-off and the project's own checks. make signoff SIGNOFF_FLAGS=--record
-# renews release 1.4's rows of runs/signoff.csv.
-signoff: clamp-gds clamp-copy clamp-synth
+# Release 1.4's sign-off. make signoff-1.4 SIGNOFF_FLAGS=--record renews
+# its rows of runs/signoff.csv.
+.PHONY: signoff-1.4
+signoff-1.4: clamp-gds clamp-copy clamp-synth
 	$(call release_checks,$(CLAMP_CONFIG),build/signoff-clamp-full,clamp-clock-report clamp-final-check \
 	  clamp-gds-check clamp-scan-sim clamp-xcheck clamp-views clamp-reports clamp-own-mutants clamp-model-check)
+
+# RELEASE 1.5
+# The part shift for each row on release 1.4's database. Its chain file
+# lists the new flops.
+ROWSHIFT_VIEWS := build/rowshift-views
+ROWSHIFT_CHAINS := $(DESIGN)/11_rowshift.chains.txt
+
+.PHONY: rowshift-clock-report rowshift-final-check rowshift-gds-check rowshift-scan-sim rowshift-xcheck \
+  rowshift-views rowshift-reports rowshift-picture
+rowshift-clock-report: rowshift
+	CLOCK_REPORT_STAGE=11_rowshift $(OPENROAD_STAGE) scripts/clock_report.tcl 2>&1 \
+	  | tee $(LOGS)/clock_report_11_rowshift.log
+
+rowshift-final-check: rowshift
+	FLOORPLAN_CHECK_DB=$(DESIGN)/11_rowshift.odb FLOORPLAN_CHECK_CHAINS=$(ROWSHIFT_CHAINS) \
+	  $(OPENROAD_STAGE) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_11_rowshift.log
+
+rowshift-gds-check: rowshift-gds
+	python3 scripts/check_gds_layers.py $(DESIGN)/11_rowshift.gds 2>&1 | tee $(LOGS)/check_gds_layers_11_rowshift.log
+
+rowshift-scan-sim: rowshift
+	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=11_rowshift SCAN_CHAINS=$(ROWSHIFT_CHAINS)
+
+rowshift-xcheck: rowshift-copy
+	$(MAKE) --no-print-directory xcheck RTL="$(ROWSHIFT_RTL)" XCHECK_DIR=$(VERIF)/xcheck-rowshift
+
+rowshift-views: rowshift-gds
+	$(call eco_views,11_rowshift,$(ROWSHIFT_VIEWS),$(ROWSHIFT_CHAINS))
+
+rowshift-reports: rowshift
+	@mkdir -p $(LOGS)
+	rm -rf $(DESIGN)/reports-11_rowshift
+	for corner in slow fast; do \
+	  REPORTS_STAGE=11_rowshift REPORTS_CORNER=$$corner $(OPENROAD_STAGE) scripts/reports.tcl 2>&1 \
+	    | tee $(LOGS)/reports_11_rowshift_$$corner.log; \
+	done
+
+# The picture of release 1.5.
+rowshift-picture: rowshift
+	klayout -zz -rd def_file=$(DESIGN)/11_rowshift.def -rd png=runs/det_slice_route.png \
+	  -rd platform=$(PLATFORM) -r scripts/layout_picture.py
+
+# The whole flow from a clean checkout to release 1.5's GDS, then its
+# sign-off and the project's own checks. make signoff SIGNOFF_FLAGS=--record
+# renews release 1.5's rows of runs/signoff.csv.
+signoff: rowshift-gds rowshift-copy rowshift-synth
+	$(call release_checks,$(ROWSHIFT_CONFIG),build/signoff-rowshift-full,rowshift-clock-report \
+	  rowshift-final-check rowshift-gds-check rowshift-scan-sim rowshift-xcheck rowshift-views rowshift-reports \
+	  rowshift-own-mutants rowshift-model-check)
 
 # CLEAN
 .PHONY: clean
 clean:
 	rm -rf $(PLATFORM) $(DESIGN) build/signoff-ci-flow build/signoff-early build/signoff-bench build/signoff-mutants \
 	  build/signoff-full build/eco build/eco-views build/signoff-eco-bench build/signoff-eco-mutants build/signoff-eco-full \
-	  build/clamp build/clamp-views build/signoff-clamp-bench build/signoff-clamp-mutants build/signoff-clamp-full
+	  build/clamp build/clamp-views build/signoff-clamp-bench build/signoff-clamp-mutants build/signoff-clamp-full \
+	  build/rowshift build/rowshift-views build/signoff-rowshift-bench build/signoff-rowshift-mutants \
+	  build/signoff-rowshift-full build/clamp-own-mutants build/rowshift-own-mutants
 
 # VERIFICATION SCRIPTS
 -include tests/verif.mk

@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second set of cases was worked through
-the plan later. The changes of releases 1.3 (rows RX) and 1.4 (rows RY)
-were each reviewed the same way, from the requirements, the section
+the plan later. The changes of releases 1.3 (rows RX), 1.4 (rows RY) and
+1.5 (rows RZ) were each reviewed the same way, from the requirements, the section
 Fixed-point algorithm and the change's plan. Each row below is a failing case that held for the plan,
 with its severity, the fix in the specification, and the bench run,
 assertion or flow run that covers it. Bench runs are named by their
@@ -264,15 +264,14 @@ quotient that the plan states). The rows below are what it found.
        user falls from 51.9 to 9.0 dB mean against ZF, and 13 of 184
        branch pairs reach 1.000 to 1.047.
      - high
-     - Open. A part shift for each row in the branch,
-       ``s_r = max(len(m_r) - 11, n - 1)``, keeps release 1.3's strong
-       user (51.7 dB) and brings every pair of the family below 1. It
-       needs two 6-bit row lengths held from ``SIZE_MUL`` to ``PART_MUL``
-       and a length encoder for each product, about 12 flops and 130
-       gates, which is an RTL change rather than an ECO on the routed
-       database. Modelled only.
-     - ``python3 model/relaxation.py --study contraction`` (weak-user
-       family and typed-in pairs of the review)
+     - Closed in release 1.5 by the part shift for each row (plan, Part
+       shift for each row). Over the seed 7005 family the strong user
+       is at 43.7 / 51.7 dB worst / mean against ZF uncorrelated and
+       28.7 / 46.8 dB correlated (release 1.3: 43.3 / 51.9 and
+       28.7 / 47.2), and every branch pair contracts (largest 0.984).
+     - ``singular`` case (RY-1's typed-in pairs), ``python3
+       model/relaxation.py --study rowshift`` (run record *Part shift for
+       each row: model study*)
    * - RY-2
      - Form (a) does not make every pair contract. Pairs with a
        correlation near 1 at a free ``sh`` of -4 or lower, and pairs whose
@@ -280,13 +279,14 @@ quotient that the plan states). The rows below are what it found.
        represent the weak direction: ``S00 = 5962``, ``S11 = 5090``,
        ``S01 = 5276 - 1577j`` at free ``sh = -4`` gives 1.044.
      - high
-     - Open. No choice of 12-bit parts fixes every such pair. An erasure
-       of a branch pair whose raw determinant is 0 or below (``P = 0``)
-       was modelled and removes the only such pair of the cases; a rule
-       on the condition number could not be set on the draws, which do
-       not reach the failing region. No committed case, the selection
-       draw or the seed 7003 families has a pair at 1 or more.
-     - typed-in pairs of ``--study contraction``, ``FIGURE contraction``
+     - Decided in release 1.5: no handling is built. No scaling of ``P``
+       turns the sign of the weak eigenvalue of ``P G``, and the erasure
+       of a branch pair whose raw determinant is 0 or below failed its
+       rule (RZ-2). The typed-in pairs stay in the case ``singular`` as
+       listed misses (1.044 and 1.004), with a drawn pair at a free ``sh``
+       of -6 (1.028).
+     - ``singular`` case, listed misses of ``make rowshift-model-check``
+       (``signoff/pending`` row ``model_singular_pairs``)
    * - RY-3
      - A contracting branch pair stops short of ZF after three sweeps,
        since its step is scaled by ``2^sh``: 36.5% of the step is reached
@@ -344,3 +344,85 @@ quotient that the plan states). The rows below are what it found.
      - low
      - None. The error is below the arithmetic's rounding.
      - ``fullscale`` run
+
+Part shift for each row
+-----------------------
+
+The change of release 1.5 (plan, Part shift for each row) was reviewed
+before it was built, with only the requirements, the section Fixed-point
+algorithm with the scaled clamp and the change's plan. The review worked
+through weak users 40, 55 and 70 dB down, a 1 LSB estimate beside full
+scale, correlated pairs at a free ``sh`` of -1 to -6, raw determinants of 0
+and below, 256-QAM at the rails and the clearing of the new registers at a
+new start, on a fixed-point model written from the plan. The rows below
+are what it found. Each failing case was then run through the project's
+bit-exact model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - RZ-1
+     - A full step on one row of a near-singular pair diverges where the
+       scaled clamp still contracted. ``S00 = 15``, ``S11 = 6132``,
+       ``S01 = 19 + 1j``, ``S10 = 4773 - 157j``, ``b = (5, 13)``, free
+       ``sh = -8``: 0.997 with the scaled clamp, 1.905 with the per-row
+       shift of the change plan. In 42,172 drawn near-singular branch
+       pairs, 1,302 diverge.
+     - high
+     - Fixed in the plan before the build: only a row of at most
+       ``n + 6`` bits takes ``n - 1``, any other row keeps the scaled
+       clamp's ``s``. Both typed-in pairs then keep 0.997 and 1.000, and
+       2 of the 42,172 drawn pairs still get worse (listed in
+       ``singular``).
+     - ``singular`` case, ``FIGURE contraction`` of ``make
+       rowshift-model-check``, ``python3 model/relaxation.py --study
+       rowshift`` (run record *Part shift for each row: model study*)
+   * - RZ-2
+     - The erasure of a branch pair with a raw determinant of 0 or below
+       also erases a full-scale user whose weak partner is collinear with
+       it (1 LSB beside ``1024 + 1024j`` on every port), which alone would
+       reach 64.7 dB.
+     - moderate
+     - The erasure is not built: it failed its own rule (the ``singular``
+       case's worst user loses 0.13 dB). Solving the stronger user alone
+       after ``det_clamped`` needs a second pass that the schedule does
+       not have. The loss is listed with the pair of RY-2.
+     - run record *Part shift for each row: model study* (erasure rule)
+   * - RZ-3
+     - The change plan did not say at which ``part`` a finished product is
+       filed. Filed one part late, RY-1's pair (``S00 = 2``,
+       ``S11 = 8184``) gets ``Pii = 2047`` and ``Pjj = 0``.
+     - moderate
+     - The RTL decodes the row of the finished product from the next part
+       (0, 2 and 5 for row ``j``), as the plan now states.
+     - ``singular`` case (bit-exact words of RY-1's pair), own mutant
+       ``row_filed_by_current_part`` of ``make rowshift-own-mutants``
+   * - RZ-4
+     - A user about 61 to 72 dB down has ``S(i,i) = 1``, which pass 2
+       rounds to 0, so that pair's contraction is exactly 1 whatever
+       ``P`` is.
+     - moderate
+     - None needed in the change. The figure is taken over the users with
+       ``S(k,k)`` of 2 or more (RY-4), which leaves such a user out.
+     - ``make rowshift-model-check``
+   * - RZ-5
+     - The change plan claimed that the row step is never larger than the
+       relaxed step and keeps every eigenvalue of ``P G`` below ``w``.
+       ``S00 = 65``, ``S11 = 8033``, ``S01 = 70 + 1j``,
+       ``S10 = 4449 - 35j``, free ``sh = -1`` reaches 1.188.
+     - low
+     - The plan states the contraction that the model measures, not a
+       bound on the eigenvalues.
+     - ``make rowshift-model-check``
+   * - RZ-6
+     - The plan's scaled clamp text said that a part shift for each row
+       needs storage that an ECO cannot add.
+     - minor
+     - Corrected in the plan.
+     - none needed

@@ -269,15 +269,87 @@ The scaled clamp does not make every pair contract. A pair whose raw
 determinant is 0 or below, or whose correlation is near 1 at a free ``sh``
 of -4 or lower, can keep parts that miss its weak direction, and a strong
 user beside a partner 40 dB or more down can have its parts rounded to
-0, because one ``s`` serves both rows (review rows RY-1 and RY-2). A part
-shift for each row would mend the second and needs storage that an ECO on
-the routed database cannot add.
+0, because one ``s`` serves both rows (review rows RY-1 and RY-2). Release
+1.4 left the part shift for each row out because it needs new registers,
+and release 1.5 adds them as an ECO with new scan flops.
 
 In the reciprocal unit ``s_hold`` takes ``len(m) - 11`` in place of
 ``n - 1`` where the free ``sh`` is 0 or below and ``len(m)`` is 11 or more.
 For a free ``sh`` of exactly 0 both are the same, so the select needs only
 ``sh = 0``. The pair word, the projection unit and the schedule do not
 change.
+
+Part shift for each row (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 gives each row of ``P`` its own rounding shift in the branch,
+by a third ECO with twelve new flops on release 1.4's database. Releases
+1.2 to 1.4 stay described above as built. The RTL and model are
+``eco/row_shift.patch``, applied after ``eco/scaled_clamp.patch`` to a
+copy under ``build/rowshift``.
+
+Row ``i`` of ``P`` holds ``Pii``, ``PijI`` and ``PijQ``, row ``j`` holds
+``Pjj``, ``PjiI`` and ``PjiQ``. ``len_i`` is the length of the row's
+longest product ``|a| R``, with its shift ``k``, and ``len_j`` the same for
+row ``j``, so that ``len(m) = max(len_i, len_j)``. In the branch:
+
+::
+
+    s  = max(len(m) - 11, 0)
+    sh = n - 1 - s                                  (free sh)
+    if sh < 0:
+        sh  = 0
+        s_i = n - 1   if len_i <= n + 6,   else s
+        s_j = n - 1   if len_j <= n + 6,   else s
+    Pii, PijI, PijQ = sat12(rnd(a R, s_i))          (s outside the branch)
+    Pjj, PjiI, PjiQ = sat12(rnd(a R, s_j))
+
+In the branch ``len(m) > n + 10``, so the row that holds ``m`` keeps the
+scaled clamp's ``s``. A row whose products are at most ``n + 6`` bits long
+rounds at release 1.3's ``n - 1``, where its parts stay below ``2^7`` and
+cannot saturate. That is the strong user's row beside a partner 40 dB or
+more down: its diagonal part is the weak user's ``S(i,i) R`` and would
+round to a few LSB or to 0 at the pair's ``s``. A near-singular pair has
+both rows within a few bits of ``len(m)``, so it keeps the scaled step.
+Without that limit the row shift gave some near-singular pairs a full step
+on one row, and ``P G`` then had an eigenvalue far above 1 (review row
+RZ-1). ``n - 1`` is the largest of ``len_i - 11`` and ``n - 1`` for such a
+row, so the form is the per-row shift ``max(len_r - 11, n - 1)`` restricted
+to the rows that fit.
+
+The per-row step is no longer a multiple of the pair's inverse, and the
+rounding of its parts can move an eigenvalue of ``P G`` above ``w``. The
+model check measures the contraction ``max|eig(I - P G)|`` of every
+pair over the users with ``S(k,k)`` of 2 or more and lists the pairs of
+the case ``singular`` that stay at 1 or more, with their cause.
+
+The change was built by rules stated before any figure of it was taken:
+
+- On the seed 7005 family (a weak user 40 to 70 dB below a full-scale
+  partner) the strong user's worst and mean SQNR against ZF come within
+  1 dB of release 1.3's, and every branch pair of the family contracts.
+- No committed case, selection draw set or seed 7003 family loses more
+  than 0.1 dB against release 1.4, at its worst user or its mean.
+- The worst path through the new logic, estimated on release 1.4's
+  database before routing, has 0 ps of setup slack or more.
+- The erasure of a branch pair whose raw determinant is 0 or below is
+  built only if it lowers no worst user or mean by more than 0.1 dB and
+  raises the worst of the users that it erases.
+
+The figures against these rules are in the run records *Part shift for
+each row: model study* and *Part shift for each row: ECO*. The erasure
+failed its first rule and is not built.
+
+In the reciprocal unit two 6-bit registers, ``len_row_i`` and
+``len_row_j``, take the update of ``len_max`` from the products of their
+own row during SIZE_MUL and are cleared in DET_CLAMP. The finished product
+is seen by ``size_done`` when ``part`` already names the next product, so
+the row of the finished product is decoded from the next part (0, 2 and 5
+for row ``j``). In PART_MUL the row of the current part selects the length
+(parts 1, 4 and 5 for row ``j``), and ``s_hold`` takes ``n - 1`` for a row
+that fits. Each part is held for four cycles, and the rounding shift is
+registered in the product's last cycle, when ``s_hold`` holds that row's
+value. The pair word, the projection unit and the schedule do not change.
 
 LLR unit
 ~~~~~~~~

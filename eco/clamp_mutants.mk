@@ -13,22 +13,22 @@ VERILATOR ?= verilator
 CLAMP_MUTANT_VERILATOR = $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style \
   --top-module det_slice_tb -j 4 --build-jobs 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
-.PHONY: clamp-own-mutants
 
-clamp-own-mutants: clamp-copy
-	@command -v $(VERILATOR) > /dev/null || { echo "clamp-own-mutants: $(VERILATOR) not found"; exit 1; }
-	rm -rf $(CLAMP_MUTANT_DIR)
-	python3 eco/clamp_mutate.py $(CLAMP_MUTANT_TABLE) $(CLAMP_DIR) $(CLAMP_MUTANT_DIR)
+# $(1) mutant table, $(2) patched copy, $(3) output folder, $(4) RTL files
+define own_mutants
+	@command -v $(VERILATOR) > /dev/null || { echo "$@: $(VERILATOR) not found"; exit 1; }
+	rm -rf $(3)
+	python3 eco/clamp_mutate.py $(1) $(2) $(3)
 	@survived=""; caught=0; \
-	for name in base $$(cat $(CLAMP_MUTANT_DIR)/mutants.txt); do \
-	  folder=$(CLAMP_MUTANT_DIR)/$$name; \
+	for name in base $$(cat $(3)/mutants.txt); do \
+	  folder=$(3)/$$name; \
 	  sources=""; \
-	  for file in $(CLAMP_MUTANT_RTL); do sources="$$sources $$folder/$$file"; done; \
+	  for file in $(4); do sources="$$sources $$folder/$$file"; done; \
 	  if ! timeout 1800 $(CLAMP_MUTANT_VERILATOR) -Mdir $$folder/obj -o sim $$sources \
 	      $$folder/tb/cells/ICG*.sv $$folder/tb/macros/*.sv $$folder/tb/det_slice_tb.sv \
 	      > $$folder/build.log 2>&1; then \
 	    grep -m 10 '%Error' $$folder/build.log; \
-	    echo "clamp-own-mutants: $$name does not build"; exit 1; \
+	    echo "$@: $$name does not build"; exit 1; \
 	  fi; \
 	  status=0; \
 	  timeout 300 $$folder/obj/sim $(CLAMP_MUTANT_RUN) > $$folder/run.log 2>&1 || status=$$?; \
@@ -38,15 +38,21 @@ clamp-own-mutants: clamp-copy
 	  else \
 	    verdict="failed (exit $$status), $$(grep -m 1 -E '^ERROR|%Error' $$folder/run.log || echo "$$last")"; \
 	  fi; \
-	  echo "clamp-own-mutants: $$name $$verdict"; \
+	  echo "$@: $$name $$verdict"; \
 	  if [ $$name = base ]; then \
-	    if [ "$$verdict" != passed ]; then echo "clamp-own-mutants: the unmutated run does not pass"; exit 1; fi; \
+	    if [ "$$verdict" != passed ]; then echo "$@: the unmutated run does not pass"; exit 1; fi; \
 	  elif [ "$$verdict" = passed ]; then \
 	    survived="$$survived $$name"; \
 	  else \
 	    caught=$$((caught + 1)); \
 	  fi; \
 	done; \
-	total=$$(wc -l < $(CLAMP_MUTANT_DIR)/mutants.txt); \
-	echo "clamp-own-mutants: $$caught of $$total mutants caught"; \
-	if [ -n "$$survived" ]; then echo "clamp-own-mutants: survived:$$survived"; exit 1; fi
+	total=$$(wc -l < $(3)/mutants.txt); \
+	echo "$@: $$caught of $$total mutants caught"; \
+	if [ -n "$$survived" ]; then echo "$@: survived:$$survived"; exit 1; fi
+endef
+
+.PHONY: clamp-own-mutants
+
+clamp-own-mutants: clamp-copy
+	$(call own_mutants,$(CLAMP_MUTANT_TABLE),$(CLAMP_DIR),$(CLAMP_MUTANT_DIR),$(CLAMP_MUTANT_RTL))

@@ -186,3 +186,40 @@ clamp-model-check: clamp-copy
 	$(call model_check,$(CLAMP_DIR)/model/check_model.py,$(CLAMP_LOGS)/check_model.log,detection_gain_db weak_user_db contraction,$(MODEL_WEAK_USER) $(MODEL_RELAX_ARITHMETIC),detection_gain_db=$(DETECTION_GAIN_GOAL_DB),contraction=$(CONTRACTION_GOAL))
 
 -include eco/clamp_mutants.mk
+
+# PART SHIFT FOR EACH ROW (RELEASE 1.5)
+# The third patch applies after the first two, to a copy of its own.
+ROWSHIFT_DIR := build/rowshift
+ROWSHIFT_LOGS := $(ROWSHIFT_DIR)/logs
+ROWSHIFT_PATCHES := $(CLAMP_PATCHES) eco/row_shift.patch
+ROWSHIFT_CONFIG := signoff/det_slice_rowshift.toml
+
+.PHONY: rowshift-copy rowshift-synth rowshift-bench rowshift-mutants rowshift-model-check
+
+rowshift-copy:
+	$(call eco_copy,$(ROWSHIFT_DIR),$(ROWSHIFT_PATCHES))
+
+ROWSHIFT_RTL = $(addprefix $(ROWSHIFT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROWSHIFT_DIR)/design.json"))["files"]))'))
+ROWSHIFT_SYNTH_IN = $(ROWSHIFT_DIR)/flow/synth.tcl $(ROWSHIFT_RTL) $(ROWSHIFT_DIR)/design.json $(PLATFORM)/asap7_tech_m7.lef.hash
+
+rowshift-synth: LOGS = $(ROWSHIFT_LOGS)
+rowshift-synth: platform rowshift-copy
+	@mkdir -p $(ROWSHIFT_DIR)/build
+	ln -sfn ../../platform $(ROWSHIFT_DIR)/build/platform
+	$(call run_stage,$(ROWSHIFT_DIR)/build/det_slice/1_synth.v,$(ROWSHIFT_SYNTH_IN),$(YOSYS) -c $(ROWSHIFT_DIR)/flow/synth.tcl,rowshift_synth)
+
+rowshift-bench: rowshift-copy
+	$(SIGNOFF) run $(ROWSHIFT_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-rowshift-bench
+
+rowshift-mutants: rowshift-copy
+	$(SIGNOFF) run $(ROWSHIFT_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage \
+	  --out build/signoff-rowshift-mutants
+
+# Every pair of every case must contract, apart from the pairs of the
+# singular case that the model lists with their review row.
+MODEL_SINGULAR := model_singular_pairs=^FAIL[[:space:]]\(e\)[[:space:]]singular[[:space:]]
+
+rowshift-model-check: rowshift-copy
+	$(call model_check,$(ROWSHIFT_DIR)/model/check_model.py,$(ROWSHIFT_LOGS)/check_model.log,detection_gain_db weak_user_db contraction,$(MODEL_WEAK_USER) $(MODEL_RELAX_ARITHMETIC) $(MODEL_SINGULAR),detection_gain_db=$(DETECTION_GAIN_GOAL_DB),contraction=$(CONTRACTION_GOAL))
+
+-include eco/row_mutants.mk

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import importlib.util
 import math
 import sys
 from fractions import Fraction
@@ -36,8 +37,14 @@ SWEEP_LIMIT = 1000
 
 UNRELAXED_WEIGHT = WEIGHTS[UNRELAXED]
 
-# Taken off s in the scaled clamp by --break clamp, to see its checks fail.
+# Taken off s in the scaled clamp by --break clamp, and off the row s of the
+# per-row shift by --break rows, to see their checks fail.
 CLAMP_ERROR = 0
+ROW_ERROR = 0
+
+# Longest product of a row over n that still rounds at n - 1 in the guarded
+# part shift for each row
+ROW_FIT_BITS = 6
 
 # PARTIAL LOADS
 # Seed 7002 is used by no committed case and by no other draw here.
@@ -93,7 +100,7 @@ def weight_value(weight):
 # PAIR INVERSE WITH RELAXATION
 
 def pair_inverse(gram, shifts, i, j, weight, lead_error=0, scaled_clamp=False, left_limit=0,
-                 row_shift=False, erase_singular=False):
+                 row_shift=False, erase_singular=False, row_guard=False):
     numerator, shift = weight
     sii = gram[i][i][0]
     sjj = gram[j][j][0]
@@ -141,9 +148,15 @@ def pair_inverse(gram, shifts, i, j, weight, lead_error=0, scaled_clamp=False, l
         if row_shift:
             # Each row of P takes its own s, never below release 1.3's n - 1,
             # so the strong user of a pair keeps its part beside a weak partner.
-            row_s = tuple(max(model.bitlen(max(abs(diagonal), abs(coupling[0]),
-                                               abs(coupling[1])) * recip) - 11, n - 1)
-                          for diagonal, coupling in ((aii, aij), (ajj, aji)))
+            # With the guard, only a row whose longest product fits in
+            # n + ROW_FIT_BITS bits takes n - 1, and any other row keeps s.
+            lengths = [model.bitlen(max(abs(diagonal), abs(coupling[0]), abs(coupling[1])) * recip)
+                       for diagonal, coupling in ((aii, aij), (ajj, aji))]
+            if row_guard:
+                row_s = [n - 1 if length <= n + ROW_FIT_BITS else s for length in lengths]
+            else:
+                row_s = [max(length - 11, n - 1) for length in lengths]
+            row_s = tuple(max(value - ROW_ERROR, 0) for value in row_s)
             erased = erase_singular and cross < 1
         elif scaled_clamp:
             s -= CLAMP_ERROR
@@ -839,6 +852,8 @@ class Tally:
         self.saturated = {name: 0 for name in names}
         self.erased = {name: 0 for name in names}
         self.diverging = []
+        self.branch_eig = {name: 0.0 for name in names}
+        self.branch_unstable = {name: 0 for name in names}
         self.signal = np.zeros(USERS)
         self.error = {name: np.zeros(USERS) for name in names}
         self.present = np.zeros(USERS, dtype=bool)
@@ -860,6 +875,9 @@ class Tally:
                 radius = contraction(bundle["S"], i, j, pair)
                 self.eig[name] = max(self.eig[name], radius)
                 self.unstable[name] += radius >= 1
+                if free_sh < 0:
+                    self.branch_eig[name] = max(self.branch_eig[name], radius)
+                    self.branch_unstable[name] += radius >= 1
                 self.saturated[name] += free_sh < 0 and pair["limited"] > 0
                 if radius >= 1 and name == "(a)":
                     self.diverging.append((i, j, free_sh, pair["singular"], radius))
@@ -1439,6 +1457,616 @@ def contraction_study(args):
     return 0
 
 
+# SH < 0 BRANCH: PART SHIFT FOR EACH ROW (RELEASE 1.5)
+ROWSHIFT_COPY = model.REPO / "build" / "rowshift"
+CLAMP_COPY = model.REPO / "build" / "clamp"
+UNGATED = "per row, ungated"
+GUARDED = "per row, guarded"
+GUARDED_ERASURE = "guarded, erasure"
+ROWSHIFT_ROW_FORMS = [    # label, row guard, erasure of a branch pair whose raw det is 0 or below
+    (UNGATED, False, False),
+    (GUARDED, True, False),
+    (GUARDED_ERASURE, True, True),
+]
+ROW_SHIFTS = [label for label, _, _ in ROWSHIFT_ROW_FORMS]
+ROWSHIFT_FORMS = ["release 1.3", "(a)"] + ROW_SHIFTS
+CLAMP_CASE_NAMES = list(gen_cases.CASE_BUILDERS) + ["smalldet", "branch"]
+ROWSHIFT_CASE_NAMES = CLAMP_CASE_NAMES + ["singular"]
+STIMULUS_FILES = ["count.hex", "chan.hex", "samp.hex", "cfg.hex", "sym.hex"]
+# Seed 7006 is used by no committed case and by no other draw here.
+PAIR_SEED = 7006
+PAIR_DRAWS = 100000
+RULE_STRONG_DB = 1.0
+# Near-singular pairs of the review of release 1.5 (RZ-1) and the two pairs
+# that the row guard still lets through, as REVIEW_BRANCH_PAIRS.
+GUARD_PAIRS = [
+    ("RZ-1 near-singular, raw det 1136", 15, 6132, (19, 1), (4773, -157), 5, 13),
+    ("RZ-1 near-singular, raw det 45", 9, 4380, (9, 0), (4375, -170), 3, 12),
+    ("guard residue, raw det 2364", 5946, 3, (5158, -46), (3, 0), 13, 2),
+    ("guard residue, raw det 2051", 5489, 3, (3604, 36), (4, 0), 13, 3),
+]
+# Near-singular draw: pair (0,1) alone, one user at an RMS of 300 to 1400
+# and the other below it. Seed 7007 is used by no committed case and by no
+# other draw here.
+NEAR_SEED = 7007
+NEAR_DRAWS = 10000    # per family
+NEAR_FAMILIES = ["40 to 70 dB, rho 0.9 to 0.9999", "0 to 3 dB, rho 0.97 to 0.9999",
+                 "30 to 72 dB, rho 0.8 to 0.99", "30 to 72 dB, any rho"]
+NEAR_MARGIN = 0.05    # a pair diverges when it reaches 1 and exceeds (a) by this
+
+
+def row_forms(bundle, i, j):
+    return {label: pair_inverse(bundle["S"], bundle["b"], i, j, RELEASE_WEIGHT, row_shift=True,
+                                row_guard=guard, erase_singular=erasure)
+            for label, guard, erasure in ROWSHIFT_ROW_FORMS}
+
+
+def rowshift_tables(bundle):
+    relaxed = [RELEASE_WEIGHT] * len(IN_ORDER)
+    tables = {"release 1.3": form_inverses(bundle, relaxed, False, 0),
+              "(a)": form_inverses(bundle, relaxed, True, 0)}
+    rows = [row_forms(bundle, i, j) for i, j in IN_ORDER]
+    for label in ROW_SHIFTS:
+        tables[label] = [forms[label] for forms in rows]
+    return tables
+
+
+def table_beats(sets, setups, symbols, name):
+    """LLR beats of a case with the pair inverses of one table, in the order of llr.hex."""
+    for bundles in setups:
+        for bundle in bundles:
+            bundle["pairs"] = rowshift_tables(bundle)[name]
+    beats = []
+    for index, set_index in enumerate(model.assign_sets(sets, symbols)):
+        beats.extend(model.detect_symbol(setups[set_index], sets[set_index], symbols[index]))
+    return [int(model.llr_line(beat), 16) for beat in beats]
+
+
+def copy_problem(folder, names):
+    cases = folder / "tests" / "cases"
+    if not cases.is_dir():
+        return f"{cases} is not a folder"
+    missing = [name for name in names if not (cases / name / "count.hex").is_file()]
+    if missing:
+        return f"{cases} lacks the cases {', '.join(missing)}"
+    if not (folder / "model" / "det_model.py").is_file():
+        return f"{folder / 'model' / 'det_model.py'} is missing"
+    return None
+
+
+def copy_model(path):
+    """The det_model of a patched copy, under a name of its own."""
+    spec = importlib.util.spec_from_file_location("copy_det_model", path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def random_pair(rng):
+    """Stored entries of pair (0,1) and row shifts: mostly a drawn Gram near rank 1, else any entries."""
+    shifts = [int(rng.integers(0, 16))] * 2
+    if rng.random() < 0.5:
+        shifts[1] = int(rng.integers(0, 16))
+    if rng.random() < 0.85:
+        diag = np.exp(rng.uniform(0, math.log(2 ** 28), 2))
+        rho = 1 - 10 ** rng.uniform(-7, 0) if rng.random() < 0.8 else rng.uniform(0, 1)
+        cross = rho * math.sqrt(diag[0] * diag[1]) * np.exp(1j * rng.uniform(0, 2 * math.pi))
+        sii, sjj = (min(8191, round(value / 2 ** shift)) for value, shift in zip(diag, shifts))
+        sij = tuple(model.sat(round(value / 2 ** shifts[1]), 16) for value in (cross.real, cross.imag))
+        sji = tuple(model.sat(round(value / 2 ** shifts[0]), 16) for value in (cross.real, -cross.imag))
+    else:
+        sii, sjj = (int(value) for value in rng.integers(0, 8192, 2))
+        sij = tuple(int(value) for value in rng.integers(-8191, 8192, 2))
+        sji = tuple(int(value) for value in rng.integers(-8191, 8192, 2))
+    return typed_gram(sii, sjj, sij, sji), shifts + [0] * (USERS - 2)
+
+
+def typed_gram(sii, sjj, sij, sji):
+    gram = [[(0, 0)] * USERS for _ in range(USERS)]
+    gram[0][0] = (sii, 0)
+    gram[1][1] = (sjj, 0)
+    gram[0][1] = sij
+    gram[1][0] = sji
+    return gram
+
+
+def same_parts(ours, theirs):
+    return all(ours[key] == theirs[key] for key in ("ii", "jj", "ij", "ji", "sh", "free_sh"))
+
+
+def step_cause(gram, i, j, pair):
+    """Eigenvalues of P G 2^-(sh+16) and the reason for one at or below 0."""
+    p = np.array([[pair["ii"], complex(*pair["ij"])], [complex(*pair["ji"]), pair["jj"]]])
+    g = np.array([[complex(*model.conj(gram[m][k])) for m in (i, j)] for k in (i, j)])
+    values = sorted(np.linalg.eigvals(p @ g * 2.0 ** (-pair["sh"] - 16)), key=lambda value: value.real)
+    raw = gram[i][i][0] * gram[j][j][0] - (gram[i][j][0] * gram[j][i][0]
+                                           - gram[i][j][1] * gram[j][i][1])
+    parts = round((p[0, 0] * p[1, 1] - p[0, 1] * p[1, 0]).real)
+    if raw < 1:
+        cause = f"stored block not positive definite (raw det {raw})"
+    elif parts < 1:
+        cause = f"12-bit parts give det P = {parts} (raw det {raw})"
+    elif values[-1].real > 1:
+        cause = f"step overshoots (det P = {parts}, raw det {raw})"
+    else:
+        cause = f"weak step at 0 (det P = {parts}, raw det {raw})"
+    return values, cause
+
+
+def near_pair(rng, family):
+    """Gram block and row shifts of pair (0,1) of one draw of a near-singular family."""
+    amplitude = rng.uniform(300, 1400)
+    if family == 0:
+        down = rng.uniform(40, 70)
+        rho = 1 - 10 ** rng.uniform(-4, -1)
+    elif family == 1:
+        down = rng.uniform(0, 3)
+        rho = 1 - 10 ** rng.uniform(-4, math.log10(0.03))
+    elif family == 2:
+        down = rng.uniform(30, 72)
+        rho = rng.uniform(0.8, 0.99)
+    else:
+        down = rng.uniform(30, 72)
+        rho = [0.0, rng.uniform(0, 1), 1 - 10 ** rng.uniform(-4, -0.5)][int(rng.integers(0, 3))]
+    strong = int(rng.integers(0, 2))
+    base = (rng.standard_normal((model.PORTS, 2))
+            + 1j * rng.standard_normal((model.PORTS, 2))) / math.sqrt(2)
+    channel = np.zeros((model.PORTS, 2), dtype=complex)
+    channel[:, strong] = base[:, 0] * amplitude
+    channel[:, 1 - strong] = ((rho * base[:, 0] + math.sqrt(1 - rho ** 2) * base[:, 1])
+                              * amplitude * 10 ** (-down / 20))
+    h = [[model.ingress_complex(gen_cases.quantize(value)) for value in row] for row in channel]
+
+    def entry(i, k):
+        acc = (0, 0)
+        for p in range(model.PORTS):
+            acc = model.accumulate(acc, model.product(h[p][i], h[p][k], conjugate=True))
+        return acc
+
+    diag = [entry(k, k)[0] for k in range(2)]
+    if min(diag) == 0:
+        return None
+    shifts = model.row_shifts(diag + [0] * (USERS - 2))
+    gram = [[(0, 0)] * USERS for _ in range(USERS)]
+    for i in range(2):
+        for k in range(2):
+            gram[i][k] = model.csat(model.crnd(entry(i, k), shifts[k]), 16)
+    return gram, shifts
+
+
+def near_draw(draws):
+    """Branch pairs of the near-singular families, contraction of (a) and both per-row forms."""
+    rng = np.random.default_rng(NEAR_SEED)
+    forms = ["(a)", UNGATED, GUARDED]
+    counts = {family: {"draws": 0, "branch": 0, "(a) >= 1": 0,
+                       **{f"{form} {what}": 0 for form in forms[1:]
+                          for what in ("worse", "diverging", "rescued")},
+                       **{f"{form} ratio": 0.0 for form in forms[1:]}}
+              for family in NEAR_FAMILIES}
+    for family, label in enumerate(NEAR_FAMILIES):
+        tally = counts[label]
+        for _ in range(draws):
+            found = near_pair(rng, family)
+            tally["draws"] += 1
+            if found is None:
+                continue
+            gram, shifts = found
+            pairs = {"(a)": pair_inverse(gram, shifts, 0, 1, RELEASE_WEIGHT, scaled_clamp=True)}
+            if pairs["(a)"]["free_sh"] >= 0:
+                continue
+            for form, guard in ((UNGATED, False), (GUARDED, True)):
+                pairs[form] = pair_inverse(gram, shifts, 0, 1, RELEASE_WEIGHT, row_shift=True,
+                                           row_guard=guard)
+            radius = {form: contraction(gram, 0, 1, pair) for form, pair in pairs.items()}
+            base = radius["(a)"]
+            tally["branch"] += 1
+            tally["(a) >= 1"] += base >= 1
+            for form in forms[1:]:
+                value = radius[form]
+                tally[f"{form} worse"] += base < 1 <= value
+                tally[f"{form} diverging"] += value >= 1 and value > max(base, 1) + NEAR_MARGIN
+                tally[f"{form} rescued"] += value < 1 <= base
+                tally[f"{form} ratio"] = max(tally[f"{form} ratio"], value / max(base, 1))
+    total = {key: sum(tally[key] for tally in counts.values()) for key in counts[NEAR_FAMILIES[0]]}
+    total[f"{UNGATED} ratio"] = max(tally[f"{UNGATED} ratio"] for tally in counts.values())
+    total[f"{GUARDED} ratio"] = max(tally[f"{GUARDED} ratio"] for tally in counts.values())
+    counts["all"] = total
+    return counts
+
+
+def rowshift_study(args):
+    failures = []
+    copies = [("release 1.5", Path(args.rowshift_copy), ROWSHIFT_CASE_NAMES),
+              ("release 1.4", Path(args.clamp_copy), CLAMP_CASE_NAMES)]
+    for label, folder, names in copies:
+        problem = copy_problem(folder, names)
+        if problem:
+            print(f"FAIL {label} copy: {problem}")
+            print("rowshift study FAILED")
+            return 1
+    new_cases = Path(args.rowshift_copy) / "tests" / "cases"
+    old_cases = Path(args.clamp_copy) / "tests" / "cases"
+    try:
+        patched = copy_model(Path(args.rowshift_copy) / "model" / "det_model.py")
+        built_erasure = patched.ERASE_SINGULAR
+    except (OSError, ImportError, SyntaxError, AttributeError) as error:
+        print(f"FAIL release 1.5 model cannot be loaded ({error!r})")
+        print("rowshift study FAILED")
+        return 1
+    built_form = GUARDED_ERASURE if built_erasure else GUARDED
+
+    # RANDOM PAIRS AGAINST THE MODEL OF THE COPY
+    rng = np.random.default_rng(PAIR_SEED)
+    compared = [(GUARDED, False), (GUARDED_ERASURE, True)]
+    equal = {label: 0 for label, _ in compared}
+    drawn = {"branch": 0, "singular": 0, "erased": 0, "low": 0, "high": 0, "guarded": 0}
+    for _ in range(args.pairs):
+        gram, shifts = random_pair(rng)
+        ours = row_forms({"S": gram, "b": shifts}, 0, 1)
+        for label, erasure in compared:
+            patched.ERASE_SINGULAR = erasure
+            equal[label] += same_parts(ours[label], patched.pair_inverse(gram, shifts, 0))
+        pair = ours[GUARDED]
+        drawn["branch"] += pair["free_sh"] < 0
+        drawn["singular"] += pair["free_sh"] < 0 and pair["singular"]
+        drawn["erased"] += ours[GUARDED_ERASURE]["erased"]
+        drawn["guarded"] += not same_parts(pair, ours[UNGATED])
+        drawn["low"] = min(drawn["low"], pair["free_sh"])
+        drawn["high"] = max(drawn["high"], pair["free_sh"])
+    patched.ERASE_SINGULAR = built_erasure
+    print(f"Part shift for each row, w = {weight_text(RELEASE_WEIGHT)}. Release 1.5 copy "
+          f"{args.rowshift_copy} (erasure {'on' if built_erasure else 'off'}), release 1.4 copy "
+          f"{args.clamp_copy}.")
+    print(f"Random pairs, seed {PAIR_SEED}: {args.pairs}, {drawn['branch']} in the branch "
+          f"(free sh {drawn['low']} to {drawn['high']}), {drawn['singular']} of them with a raw "
+          f"det of 0 or below, {drawn['erased']} erased, {drawn['guarded']} where the guard "
+          "changes a part")
+    for label, _ in compared:
+        print(f"  {label}: parts, sh and free sh equal release 1.5's pair_inverse on "
+              f"{equal[label]} of {args.pairs}")
+        if equal[label] != args.pairs:
+            failures.append(f"random pairs, {label}: {args.pairs - equal[label]} pairs differ "
+                            "from release 1.5's pair_inverse")
+
+    # CASES OF RELEASES 1.5 AND 1.4
+    tallies = {}
+    erased_users = []
+    case_rows = []
+    case_bundles = []    # case, set/bundle, bundle, tables, ZF power, errors
+    for name in ROWSHIFT_CASE_NAMES:
+        try:
+            sets, symbols = model.read_case(new_cases / name)
+            expected = model.read_hex(new_cases / name / "llr.hex")
+            setups = [model.set_setup(channel_set) for channel_set in sets]
+            theirs = [patched.set_setup(channel_set) for channel_set in sets]
+        except (OSError, ValueError, AssertionError, KeyError) as error:
+            failures.append(f"{name}: cannot be measured ({error!r})")
+            continue
+        pairs = mismatched = 0
+        changed = {GUARDED: [], UNGATED: []}
+        for set_index, (bundles, copied) in enumerate(zip(setups, theirs)):
+            for m, (bundle, other) in enumerate(zip(bundles, copied)):
+                tables = rowshift_tables(bundle)
+                for q, (i, j) in enumerate(IN_ORDER):
+                    pairs += 1
+                    mismatched += not same_parts(tables[built_form][q], other["pairs"][q])
+                    for form, found in changed.items():
+                        if inverse_key(tables["(a)"][q:q + 1]) != inverse_key(tables[form][q:q + 1]):
+                            found.append(f"{set_index}/{m}/({i},{j})")
+        if mismatched:
+            failures.append(f"{name}: {mismatched} of {pairs} pair inverses differ from release "
+                            "1.5's model")
+        if table_beats(sets, setups, symbols, built_form) != expected:
+            failures.append(f"{name}: the guarded per-row shift does not give release 1.5's llr.hex")
+        row = [name, f"{len(expected)}"] + [" ".join(found) or "-" for found in changed.values()]
+        if name in CLAMP_CASE_NAMES:
+            old = model.read_hex(old_cases / name / "llr.hex")
+            for file_name in STIMULUS_FILES:
+                if (old_cases / name / file_name).read_text() != \
+                        (new_cases / name / file_name).read_text():
+                    failures.append(f"{name}: {file_name} differs from release 1.4's")
+            if table_beats(sets, setups, symbols, "(a)") != old:
+                failures.append(f"{name}: the scaled clamp does not give release 1.4's llr.hex")
+            moved = [n for n, (a, b) in enumerate(zip(old, expected)) if a != b]
+            users = sorted({(old[n] >> 49) & 15 for n in moved})
+            row += [f"{len(moved)}", " ".join(f"u{k}" for k in users) or "-"]
+        else:
+            row += ["new case", "-"]
+        case_rows.append(row)
+
+        tally = Tally(ROWSHIFT_FORMS)
+        seen = {}
+        for set_index, bundle, samples in setup_columns(sets, setups, symbols):
+            m = seen.get(set_index, 0)
+            seen[set_index] = m + 1
+            tables = rowshift_tables(bundle)
+            tally.note_pairs(bundle, tables)
+            signal, errors = form_errors(bundle, samples, tables)
+            tally.note_users(bundle, signal, errors)
+            erased_users += erased_figures(name, f"{set_index}/{m}", bundle, tables, signal, errors)
+            case_bundles.append((name, f"{set_index}/{m}", bundle, tables, signal, errors))
+        tallies[name] = tally
+
+    # SELECTION DRAW
+    for name, (sets, symbols, _) in fresh_cases().items():
+        label = f"draw set {0 if name == 'equal' else 1}"
+        tally = Tally(ROWSHIFT_FORMS)
+        for m, (_, bundle, samples) in enumerate(bundle_columns(sets, symbols)):
+            tables = rowshift_tables(bundle)
+            tally.note_pairs(bundle, tables)
+            signal, errors = form_errors(bundle, samples, tables)
+            tally.note_users(bundle, signal, errors)
+            erased_users += erased_figures(label, m, bundle, tables, signal, errors)
+        tallies[label] = tally
+
+    # FAMILIES OF SEED 7003
+    rng = np.random.default_rng(CLAMP_SEED)
+    families = []
+    for label, amplitudes, rhos in CLAMP_FAMILIES:
+        tally = Tally(ROWSHIFT_FORMS)
+        for m, (bundle, samples) in enumerate(clamp_family(rng, amplitudes, rhos)):
+            tables = rowshift_tables(bundle)
+            branch = tally.note_pairs(bundle, tables)
+            if not branch:
+                continue
+            signal, errors = form_errors(bundle, samples, tables)
+            tally.note_branch(bundle, branch, signal, errors)
+            erased_users += erased_figures(label, m, bundle, tables, signal, errors)
+        tallies[label] = tally
+        families.append(label)
+
+    # WEAK USER BESIDE A STRONG USER, SEED 7005
+    weak_tallies = {half: Tally(ROWSHIFT_FORMS) for half in WEAK_HALVES}
+    strong_tallies = {half: Tally(ROWSHIFT_FORMS) for half in WEAK_HALVES}
+    draws = weak_family(np.random.default_rng(WEAK_SEED))
+    for m, (half, strong, bundle, samples) in enumerate(draws):
+        tables = rowshift_tables(bundle)
+        branch = weak_tallies[half].note_pairs(bundle, tables)
+        if not branch:
+            continue
+        signal, errors = form_errors(bundle, samples, tables)
+        weak_tallies[half].note_branch(bundle, branch, signal, errors)
+        strong_tallies[half].note_branch(bundle, branch, signal, errors, users=[strong])
+        erased_users += erased_figures(half, m, bundle, tables, signal, errors)
+
+    # NEAR-SINGULAR DRAW, SEED 7007
+    near = near_draw(args.near_draws)
+
+    # TABLES: CASE FILES
+    table("Cases of release 1.5: LLR beats, pairs whose parts change from (a) with the guarded "
+          "and the ungated per-row shift (set/bundle/pair), and LLR beats that differ from "
+          "release 1.4's (users)",
+          ["case", "beats", "guarded changes", "ungated changes", "beats changed", "users"],
+          case_rows)
+    if not any("differs from release 1.4's" in text for text in failures):
+        print("The stimulus files (" + ", ".join(STIMULUS_FILES) + ") of the release 1.4 cases "
+              "are unchanged")
+
+    # TABLES: BRANCH PAIRS AND CONTRACTION
+    every = dict(tallies)
+    every.update(weak_tallies)
+    rows = []
+    for name, tally in every.items():
+        rows.append([name, f"{tally.pairs}", f"{tally.free['-1']}", f"{tally.free['-2']}",
+                     f"{tally.free['lower']}", "-" if tally.lowest is None else f"{tally.lowest}"])
+    table(f"Pairs by free sh at w = {weight_text(RELEASE_WEIGHT)}",
+          ["source", "pairs", "-1", "-2", "lower", "lowest"], rows)
+    rows = []
+    for name, tally in every.items():
+        rows.append([name] + [f"{tally.eig[form]:.3f} ({tally.unstable[form]})"
+                              for form in ROWSHIFT_FORMS]
+                    + [f"{tally.branch_unstable[UNGATED]} / {tally.branch_unstable[GUARDED]}",
+                       f"{tally.erased[GUARDED_ERASURE]}",
+                       " / ".join(f"{tally.saturated[form]}" for form in ROWSHIFT_FORMS)])
+    table("Largest max|eig(I - P G 2^-(sh+16))| over every pair that is not erased, G the exact "
+          "conj(S) block, users with S(k,k) >= 2 (pairs at 1 or more), branch pairs at 1 or more "
+          "with the ungated / guarded per-row shift, erased pairs, and branch pairs with a part "
+          "at the 12-bit rail", ["source"] + ROWSHIFT_FORMS
+          + ["branch >= 1", "erased", "saturated"], rows)
+
+    # TABLES: NEAR-SINGULAR DRAW
+    rows = []
+    for label, tally in near.items():
+        rows.append([label, f"{tally['draws']}", f"{tally['branch']}", f"{tally['(a) >= 1']}"]
+                    + [f"{tally[f'{form} {what}']}" for form in (UNGATED, GUARDED)
+                       for what in ("worse", "diverging", "rescued")]
+                    + [f"{tally[f'{form} ratio']:.3f}" for form in (UNGATED, GUARDED)])
+    table(f"Near-singular draw, seed {NEAR_SEED}, pair (0,1) alone: branch pairs, pairs at 1 or "
+          "more with (a), and for the ungated and guarded per-row shift the pairs at 1 or more "
+          f"where (a) is below 1 (worse), at 1 or more and {NEAR_MARGIN} above (a) and 1 "
+          "(diverging), below 1 where (a) is not (rescued), and the largest ratio to (a) or 1",
+          ["family", "draws", "branch", "(a) >= 1", "ungated worse", "diverging", "rescued",
+           "guarded worse", "diverging", "rescued", "ratio ungated", "guarded"], rows)
+
+    # TABLES: PAIRS THAT STAY AT 1 OR MORE
+    rows = []
+    user_rows = []
+    for name, where, bundle, tables, signal, errors in case_bundles:
+        gram = bundle["S"]
+        for q, (i, j) in enumerate(IN_ORDER):
+            radius = {form: contraction(gram, i, j, tables[form][q]) for form in ROWSHIFT_FORMS}
+            if name != "singular" and radius[GUARDED] < 1 and radius[UNGATED] < 1:
+                continue
+            if gram[i][i][0] == 0 and gram[j][j][0] == 0:
+                continue
+            pair = tables[GUARDED][q]
+            values, cause = step_cause(gram, i, j, pair)
+            rows.append([name, where, f"({i},{j})",
+                         f"{gram[i][i][0]} {gram[j][j][0]} {gram[i][j][0]}{gram[i][j][1]:+d}j",
+                         f"{bundle['b'][i]} {bundle['b'][j]}", f"{pair['free_sh']}"]
+                        + ["erased" if tables[form][q]["erased"] else f"{radius[form]:.4f}"
+                           for form in ROWSHIFT_FORMS]
+                        + [" ".join(f"{value.real:.4f}" for value in values),
+                           cause if radius[GUARDED] >= 1 else "-"])
+            for k in (i, j):
+                if bundle["D"][k] > 0:
+                    user_rows.append([name, where, f"({i},{j})", f"u{k}"]
+                                     + [f"{check_model.sqnr_db(signal[k], errors[form][k]):.1f}"
+                                        for form in ROWSHIFT_FORMS])
+    table("Pairs of singular, and pairs of other cases at 1 or more with a per-row shift: "
+          "max|eig| per form, eigenvalues of P G 2^-(sh+16) with the guarded shift, and the "
+          "cause of a guarded pair at 1 or more",
+          ["case", "set/bundle", "pair", "S(i,i) S(j,j) S(i,j)", "b", "free sh"] + ROWSHIFT_FORMS
+          + ["eig(P G)", "cause"], rows, left=3)
+    table("Users of those pairs, SQNR against ZF in dB over their own bundle",
+          ["case", "set/bundle", "pair", "user"] + ROWSHIFT_FORMS, user_rows, left=4)
+
+    # TYPED-IN PAIRS AGAINST THE PAIRS OF SINGULAR
+    rebuilt = {}
+    for name, where, bundle, tables, _, _ in case_bundles:
+        if name != "singular":
+            continue
+        gram = bundle["S"]
+        for i, j in IN_ORDER:
+            entries = (gram[i][i][0], gram[j][j][0], gram[i][j], gram[j][i])
+            rebuilt[entries] = (where, i, j, bundle)
+    rows = []
+    for label, sii, sjj, sij, sji, bi, bj in REVIEW_BRANCH_PAIRS + GUARD_PAIRS:
+        gram = typed_gram(sii, sjj, sij, sji)
+        typed = {"S": gram, "b": [bi, bj] + [0] * (USERS - 2)}
+        row = [label, f"{bi} {bj}"] + [f"{contraction(gram, 0, 1, row_forms(typed, 0, 1)[form]):.4f}"
+                                       for form in (UNGATED, GUARDED)]
+        found = rebuilt.get((sii, sjj, sij, sji))
+        if found is None:
+            rows.append(row + ["not rebuilt", "-", "-", "-"])
+            continue
+        where, i, j, bundle = found
+        pairs = row_forms(bundle, i, j)
+        rows.append(row + [f"{where} ({i},{j})", f"{bundle['b'][i]} {bundle['b'][j]}"]
+                    + [f"{contraction(bundle['S'], i, j, pairs[form]):.4f}"
+                       for form in (UNGATED, GUARDED)])
+    table("Typed-in pairs of the reviews and the pairs of singular with the same S entries, "
+          "max|eig| with the ungated and the guarded per-row shift",
+          ["pair", "typed b", "ungated", "guarded", "singular", "b", "ungated", "guarded"], rows)
+    if any(row[4] == "not rebuilt" for row in rows):
+        failures.append("singular: a typed-in pair of the reviews has no pair with its S entries")
+
+    # TABLES: SQNR
+    entries = []    # source, users, tally, per pair
+    for name in families:
+        entries.append((name, "branch pairs", tallies[name], True))
+    for name in WEAK_HALVES:
+        entries.append((name, "branch pairs", weak_tallies[name], True))
+        entries.append((name, "strong", strong_tallies[name], True))
+    for name in tallies:
+        if name not in families:
+            entries.append((name, "all users", tallies[name], False))
+    rows = []
+    figures = {}
+    for name, users, tally, per_pair in entries:
+        found = {form: tally.figure(form, per_pair=per_pair) for form in ROWSHIFT_FORMS}
+        figures[name, users] = found
+        count = len(tally.values["(a)"]) if per_pair else int(tally.present.sum())
+        rows.append([name, users, f"{count}"]
+                    + ["-" if value is None else "{:.1f} / {:.1f}".format(*value)
+                       for value in found.values()])
+        for form, value in found.items():
+            if value is None or not all(math.isfinite(number) for number in value):
+                failures.append(f"{name}, {users}, {form}: no finite figure")
+    table(f"SQNR against ZF in dB at w = {weight_text(RELEASE_WEIGHT)}, bit-exact fixed point, "
+          f"worst / mean user (families: users of the branch pairs, per bundle; strong: the "
+          f"strong user alone)", ["source", "users", "count"] + ROWSHIFT_FORMS, rows, left=2)
+
+    rows = [[source, f"{bundle}", f"({i},{j})", f"u{k}", f"{before:.1f}", f"{after:.1f}"]
+            for source, bundle, i, j, k, before, after in erased_users]
+    table("Users of erased pairs, SQNR against ZF in dB of their bundle",
+          ["source", "bundle", "pair", "user", "guarded", "with erasure"], rows, left=4)
+
+    if failures:
+        for failure in failures:
+            print(f"FAIL {failure}")
+        print("rowshift study FAILED")
+        return 1
+
+    # RULES
+    def change(name, users, form, base):
+        new, old = figures[name, users][form], figures[name, users][base]
+        return new[0] - old[0], new[1] - old[1]
+
+    compared = [name for name in tallies if name not in families] + families
+    users_of = {name: "branch pairs" if name in families else "all users" for name in compared}
+    erasure_sources = [(name, users_of[name]) for name in compared] \
+        + [(half, "branch pairs") for half in WEAK_HALVES]
+    rows = []
+    for name, users in erasure_sources:
+        rows.append([name] + ["{:+.2f} / {:+.2f}".format(*change(name, users, form, base))
+                              for form, base in ((GUARDED, "(a)"), (UNGATED, "(a)"),
+                                                 (GUARDED_ERASURE, GUARDED))])
+    table("Change of the worst / mean user in dB", ["source", "guarded against (a)",
+                                                    "ungated against (a)",
+                                                    "erasure against guarded"], rows)
+
+    print()
+    verdicts = []
+    for form in (GUARDED, UNGATED):
+        built = form == GUARDED
+        strong = [(half, change(half, "strong", form, "release 1.3")) for half in WEAK_HALVES]
+        holds = all(abs(value) <= RULE_STRONG_DB for _, pair in strong for value in pair)
+        verdicts.append((form, holds))
+        print(f"Rule 1, {form} (seed 7005 strong user within 1 dB of release 1.3): "
+              + ", ".join(f"{half} worst {pair[0]:+.1f} dB, mean {pair[1]:+.1f} dB"
+                          for half, pair in strong) + (": holds" if holds else ": does not hold"))
+        unstable = {half: weak_tallies[half].branch_unstable[form] for half in WEAK_HALVES}
+        holds = not any(unstable.values())
+        verdicts.append((form, holds))
+        print(f"Rule 2, {form} (every branch pair of seed 7005 below 1): "
+              + ", ".join(f"{half} {unstable[half]} pairs at 1 or more (largest "
+                          f"{weak_tallies[half].branch_eig[form]:.3f})" for half in WEAK_HALVES)
+              + (": holds" if holds else ": does not hold"))
+        falls = [(min(change(name, users_of[name], form, "(a)")), name) for name in compared]
+        worst_fall, fallen = min(falls)
+        holds = worst_fall >= -RULE_FALL_DB
+        verdicts.append((form, holds))
+        print(f"Rule 3, {form} (no case, draw set or seed 7003 family loses more than "
+              f"{RULE_FALL_DB} dB against release 1.4): largest fall {worst_fall:+.2f} dB "
+              f"({fallen}) over {len(compared)} sources" + (": holds" if holds else ": does not hold"))
+        if built:
+            print("Rule 4 (timing of the new logic at SS): not measured by this study")
+
+    falls = [(min(change(name, users, GUARDED_ERASURE, GUARDED)), name)
+             for name, users in erasure_sources]
+    worst_fall, fallen = min(falls)
+    holds = worst_fall >= -RULE_FALL_DB
+    verdicts.append(("erasure", holds))
+    print(f"Erasure rule 1 (lowers no case, draw set or family by more than {RULE_FALL_DB} dB "
+          f"against the guarded per-row shift alone): largest fall {worst_fall:+.2f} dB ({fallen})"
+          + (": holds" if holds else ": does not hold"))
+    if erased_users:
+        before = min(value for *_, value, _ in erased_users)
+        after = min(value for *_, value in erased_users)
+        holds = after > before
+        print(f"Erasure rule 2 (users of erased pairs, worst higher with the erasure): "
+              f"{len(erased_users)} users, worst {before:.1f} dB without and {after:.1f} dB with"
+              + (": holds" if holds else ": does not hold"))
+    else:
+        holds = False
+        print("Erasure rule 2: no pair is erased, so it cannot hold")
+    verdicts.append(("erasure", holds))
+    for form in (GUARDED, UNGATED):
+        built = all(holds for name, holds in verdicts if name == form)
+        print(f"RULE {form}, model rules 1 to 3: " + ("hold" if built else "do not all hold")
+              + ("; rule 4 is measured on the database" if form == GUARDED else ""))
+    erase = all(holds for name, holds in verdicts if name == "erasure")
+    print("RULE erasure: " + ("both hold" if erase else "does not hold"))
+    print("rowshift study passed")
+    return 0
+
+
+def erased_figures(source, index, bundle, tables, signal, errors):
+    """Users of the pairs that the erasure takes out, with their bundle's SQNR against ZF."""
+    found = []
+    for q, (i, j) in enumerate(IN_ORDER):
+        if not tables[GUARDED_ERASURE][q]["erased"]:
+            continue
+        for k in (i, j):
+            if bundle["D"][k] == 0:
+                continue
+            found.append((source, index, i, j, k,
+                          check_model.sqnr_db(signal[k], errors[GUARDED][k]),
+                          check_model.sqnr_db(signal[k], errors[GUARDED_ERASURE][k])))
+    return found
+
+
 # TABLES
 
 def worst(values):
@@ -1471,20 +2099,34 @@ def main(argv):
                                      "fixed point and double precision against ZF.")
     parser.add_argument("--cases", default=str(model.CASES),
                         help="folder of the committed case files")
-    parser.add_argument("--break", dest="broken", choices=["lead", "clamp"],
-                        help="add 1 to the divider's lead to see the w = 1 checks fail, or "
-                        "take 1 from s in the scaled clamp to see the clamp checks fail")
-    parser.add_argument("--study", choices=["relaxation", "contraction"], default="relaxation",
-                        help="the choice of w (release 1.3), or the clamp forms of the "
+    parser.add_argument("--break", dest="broken", choices=["lead", "clamp", "rows"],
+                        help="add 1 to the divider's lead to see the w = 1 checks fail, "
+                        "take 1 from s in the scaled clamp to see the clamp checks fail, or "
+                        "take 1 from the row s of the per-row shift to see its checks fail")
+    parser.add_argument("--study", choices=["relaxation", "contraction", "rowshift"],
+                        default="relaxation",
+                        help="the choice of w (release 1.3), the clamp forms of the "
                         "sh < 0 branch, the arithmetic split and the absent-pair option "
-                        "(release 1.4)")
+                        "(release 1.4), or the part shift for each row and the erasure "
+                        "(release 1.5)")
     parser.add_argument("--release-cases", default=str(RELEASE_CASES),
                         help="folder of release 1.3's case files, for --study contraction")
+    parser.add_argument("--rowshift-copy", default=str(ROWSHIFT_COPY),
+                        help="release 1.5's patched copy, for --study rowshift")
+    parser.add_argument("--clamp-copy", default=str(CLAMP_COPY),
+                        help="release 1.4's patched copy, for --study rowshift")
+    parser.add_argument("--pairs", type=int, default=PAIR_DRAWS,
+                        help="random pairs compared with release 1.5's model, for --study rowshift")
+    parser.add_argument("--near-draws", type=int, default=NEAR_DRAWS,
+                        help="draws of each near-singular family, for --study rowshift")
     args = parser.parse_args(argv)
-    global CLAMP_ERROR
+    global CLAMP_ERROR, ROW_ERROR
     CLAMP_ERROR = 1 if args.broken == "clamp" else 0
+    ROW_ERROR = 1 if args.broken == "rows" else 0
     if args.study == "contraction":
         return contraction_study(args)
+    if args.study == "rowshift":
+        return rowshift_study(args)
     lead_error = 1 if args.broken == "lead" else 0
     failures = []
     inverses = inverse_stats()

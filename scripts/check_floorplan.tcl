@@ -8,6 +8,9 @@ if {[info exists ::env(FLOORPLAN_CHECK_DB)]} {
 }
 set netlist [file join [file dirname $database] 1_synth.v]
 set chains_file [file join [file dirname $database] chains.txt]
+if {[info exists ::env(FLOORPLAN_CHECK_CHAINS)]} {
+  set chains_file $::env(FLOORPLAN_CHECK_CHAINS)
+}
 
 set failures 0
 

@@ -50,7 +50,8 @@ proc clock_to_output {path} {
 }
 
 # FILES
-set names [list $top.gds $top.lef $top.pins.txt $top.v ${top}_phys.v ${top}_func.sdc ${top}_shift.sdc]
+set names [list $top.gds $top.lef $top.pins.txt $top.v ${top}_phys.v ${top}_func.sdc ${top}_shift.sdc \
+  $top.chains.txt]
 foreach corner {slow fast} {
   lappend names ${top}_$corner.lib ${top}_$corner.spef
 }
@@ -298,6 +299,57 @@ item "liberty" {
     lappend results "$corner [dict size $names] pins at $voltage V"
   }
   join $results {, }
+}
+
+# SCAN CHAINS
+# The chain file lists every scan flop of the netlist view once, 16 core
+# chains and the ring chain, each as long as its header says.
+item "scan chains" {
+  set in_netlist {}
+  foreach line [lines_of $view_dir/$top.v] {
+    if {[regexp {^\s*SDFH\w+\s+\\?(\S+)} $line -> name]} {
+      dict set in_netlist $name 0
+    }
+  }
+  if {[dict size $in_netlist] == 0} {
+    error "$top.v has no scan flop"
+  }
+  set chains 0
+  set lengths {}
+  set length -1
+  foreach line [lines_of $view_dir/$top.chains.txt] {
+    if {[regexp {^chain (\d+) clock (\S+) length (\d+) inversions (\d+) parity ([01])$} $line -> index clock length]} {
+      lappend lengths $length
+      set count($index) 0
+      set current $index
+      incr chains
+    } elseif {$line ne ""} {
+      if {![info exists current]} {
+        error "flop before the first chain header: $line"
+      }
+      if {![dict exists $in_netlist $line]} {
+        error "$line is not a scan flop of $top.v"
+      }
+      if {[dict get $in_netlist $line] > 0} {
+        error "$line is on two chains"
+      }
+      dict set in_netlist $line 1
+      incr count($current)
+    }
+  }
+  if {$chains != 17} {
+    error "$chains chains, expected 17"
+  }
+  for {set index 0} {$index < $chains} {incr index} {
+    if {$count($index) != [lindex $lengths $index]} {
+      error "chain $index lists $count($index) flops, its header says [lindex $lengths $index]"
+    }
+  }
+  set missing [llength [lsearch -all [dict values $in_netlist] 0]]
+  if {$missing > 0} {
+    error "$missing scan flops of $top.v are on no chain"
+  }
+  format "17 chains over %d scan flops" [dict size $in_netlist]
 }
 
 # CORNERS
