@@ -307,6 +307,42 @@ release 1.3's clamp (``MODEL_CHECK_FLAGS=--break=clamp``) it fails at
 clamp the figure is 0.9990, from the pair of ``smalldet`` whose
 determinant is clamped.
 
+Release 1.5
+-----------
+
+The part shift for each row is tested on a copy with all three patches
+(``eco/row_shift.patch`` last) under ``build/rowshift`` (``make
+rowshift-bench``). Its ``fullscale`` run plays ``smalldet``, ``branch``
+and then the new case ``singular`` behind another core reset. ``singular``
+holds the review's typed-in pairs, each rebuilt from integer channels
+whose Gram gives its entries: RY-1's full-scale user beside a 1 LSB
+estimate and 16-QAM user beside ``D = 160``, RY-2's correlated pairs at a
+free ``sh`` of -4 and -3 and its pair with a raw determinant below 0,
+RY-3's pair, drawn correlated pairs at -4, -5 and -6, RZ-1's two
+near-singular pairs and the two pairs that the row guard lets through.
+The bench checks every LLR bit for bit, so RY-1's words (``Pjj = 9`` with
+the shift for each row, 0 with the scaled clamp) and the row of each
+finished product (RZ-3) are checked there. ``branch`` changes 152 of its
+768 LLR beats (bundle 2, the users 30 dB down), and every other case keeps
+release 1.4's files.
+
+The changed logic has mutants of its own (``make rowshift-own-mutants``,
+``eco/row_mutants.toml``): the row of a finished product taken from the
+current part, the two rows swapped, ``len_max`` for both rows, the guard
+at ``n + 7`` or its result inverted, ``n`` in place of ``n - 1`` for a row
+that fits, the
+lengths not cleared, row ``j`` taking every product, and the scaled
+clamp's ``s`` back in the branch.
+
+The model check (``make rowshift-model-check``) prints ``FIGURE
+contraction`` over every pair of every case apart from the six pairs of
+``singular`` that it lists with their cause (``signoff/pending``, row
+``model_singular_pairs``), and ``FIGURE contraction_all`` over every pair.
+A listed pair that contracts fails the check, so the list cannot go stale.
+``--break=rows`` (the scaled clamp back), ``--break=guard`` (the shift for
+each row without its guard) and ``--break=clamp`` (release 1.3's clamp)
+each make it fail.
+
 Open points
 -----------
 

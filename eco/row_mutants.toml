@@ -16,19 +16,19 @@ text = "assign len_row = part_row_j ? len_row_j : len_row_i;"
 mutation = "assign len_row = len_max;"
 
 [[mutant]]
-name = "no_floor_at_n_less_one"
-text = "assign s_row = ((len_row >= 6'd11) && (len_row - 6'd11 > s_det)) ? len_row - 6'd11 : s_det;"
-mutation = "assign s_row = (len_row >= 6'd11) ? len_row - 6'd11 : 6'd0;"
+name = "guard_one_wider"
+text = "assign row_fits = {1'b0, len_row} <= {1'b0, det_full_len} + 7'd6;"
+mutation = "assign row_fits = {1'b0, len_row} <= {1'b0, det_full_len} + 7'd7;"
 
 [[mutant]]
-name = "floor_at_n"
-text = "assign s_det = det_full_len - 6'd1;"
-mutation = "assign s_det = det_full_len;"
+name = "guard_inverted"
+text = "s = row_fits ? 8'(det_full_len) - 8'sd1 : s_free;"
+mutation = "s = row_fits ? s_free : 8'(det_full_len) - 8'sd1;"
 
 [[mutant]]
-name = "row_shift_one_low"
-text = "assign s_row = ((len_row >= 6'd11) && (len_row - 6'd11 > s_det)) ? len_row - 6'd11 : s_det;"
-mutation = "assign s_row = ((len_row >= 6'd10) && (len_row - 6'd10 > s_det)) ? len_row - 6'd10 : s_det;"
+name = "fitting_row_at_n"
+text = "s = row_fits ? 8'(det_full_len) - 8'sd1 : s_free;"
+mutation = "s = row_fits ? 8'(det_full_len) : s_free;"
 
 [[mutant]]
 name = "rows_not_cleared"
@@ -41,10 +41,10 @@ mutation = '''
 
 [[mutant]]
 name = "row_j_takes_every_product"
-text = "if (done_row_j && (len_sum > len_row_j)) begin"
-mutation = "if (len_sum > len_row_j) begin"
+text = "if (done_row_j && (signed'(8'(product_len)) > floor_j)) begin"
+mutation = "if (signed'(8'(product_len)) > floor_j) begin"
 
 [[mutant]]
 name = "branch_keeps_scaled_clamp"
-text = "      s = 8'(s_row);"
-mutation = "      s = s_free;"
+text = "s = row_fits ? 8'(det_full_len) - 8'sd1 : s_free;"
+mutation = "s = s_free;"

@@ -240,10 +240,10 @@ index 1aab38c..f4e3039 100755
  
  # LLR SCALES
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 100b364..b7ed4eb 100755
+index 100b364..ead7d6d 100755
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -302,6 +302,250 @@ def case_branch():
+@@ -302,6 +302,263 @@ def case_branch():
                       draw=branch_channel)
  
  
@@ -278,7 +278,15 @@ index 100b364..b7ed4eb 100755
 +     None],
 +    [("RZ-1 near-singular, raw det 45", (9, 4380, (9, 0), (4375, -170), 3, 12), None),
 +     None, None, None],
++    # Rows of n + 7, n + 6 and n + 5 bits beside a weak partner, on both
++    # sides of the row guard. The full-scale pair sets b of the bundle, which
++    # puts the other strong users' stored diagonals there.
++    [("row guard, row j at n + 7", (2, 392, (0, 0), (0, 0), 4, 11), ((0, 1), (112, 112))),
++     ("row guard, row i at n + 6", (784, 4, (0, 0), (0, 0), 12, 5), ((224, 224), (0, 2))),
++     ("row guard, row j at n + 5", (8, 1600, (0, 0), (0, 0), 6, 12), ((0, 4), (320, 320))),
++     ("full-scale pair", (4096, 4096, (0, 0), (0, 0), 14, 14), ((1024, 1024), (1024, 1024)))],
 +]
++SINGULAR_OWN_DRAW = 6    # first bundle with a generator of its own
 +SINGULAR_TRIES = 4000
 +WEAK_DIAGONAL = 1 << 12    # users below it are drawn as integers first
 +WEAK_ENTRY_LIMIT = 1900    # largest strong entry built on a weak one
@@ -443,6 +451,11 @@ index 100b364..b7ed4eb 100755
 +def singular_channel(rng, bundle):
 +    channel = [[0j] * model.USERS for _ in range(model.PORTS)]
 +
++    # Later bundles leave the case's generator alone, so that adding one
++    # keeps the samples and LLRs of the bundles before it.
++    if bundle >= SINGULAR_OWN_DRAW:
++        rng = random.Random(bundle)
++
 +    def place(q, columns):
 +        for row, first, second in zip(channel, *columns):
 +            row[2 * q] = first
@@ -494,7 +507,7 @@ index 100b364..b7ed4eb 100755
  CASE_BUILDERS = {
      "workload": case_workload,
      "short": case_short,
-@@ -315,6 +559,7 @@ CASE_BUILDERS = {
+@@ -315,6 +572,7 @@ CASE_BUILDERS = {
      "absent": case_absent,
      "smalldet": case_smalldet,
      "branch": case_branch,
@@ -502,7 +515,7 @@ index 100b364..b7ed4eb 100755
  }
  
  
-@@ -377,8 +622,34 @@ def main(argv):
+@@ -377,8 +635,34 @@ def main(argv):
                  if min(free) < 0:
                      print(f"{'':10s} set {index} bundle {bundle} free sh "
                            + ", ".join(f"({2 * q},{2 * q + 1}) {value}" for q, value in enumerate(free)))

@@ -42,3 +42,8 @@ contraction-model-study,not recorded,model,not recorded,not recorded,not recorde
 clamp-1,95925,10_clamp cells,-52.1 (estimate at s_hold),not recorded,not recorded,not recorded,not run,not recorded,not recorded,not recorded,clamp-eco.rst
 clamp-2,95925,10_clamp,0.2,0.0,7.2,0,0 markers,not recorded,6479,661.4,clamp-eco.rst
 clamp-3,95925,10_clamp,0.2,0.0,7.2,0,0 markers,not recorded,6479,661.4,release-1.4.rst
+rowshift-model-study,not recorded,model,not recorded,not recorded,not recorded,not recorded,not run,not recorded,not recorded,not recorded,row-shift-model.rst
+rowshift-1,96310,11_rowshift cells,not recorded (stopped on the chain stitch),not recorded,not recorded,not recorded,not run,not recorded,not recorded,not recorded,row-shift-eco.rst
+rowshift-2,96310,11_rowshift cells,-28.9 (estimate at len_row_i),not recorded,7.2,not recorded,not run,not recorded,not recorded,not recorded,row-shift-eco.rst
+rowshift-3,96192,11_rowshift cells,0.2 (7.6 at s_hold; estimate),not recorded,7.2,not recorded,not run,not recorded,not recorded,not recorded,row-shift-eco.rst
+rowshift-4,96192,11_rowshift,0.2,0.0,7.2,0,0 markers,not recorded,6479,661.4,row-shift-eco.rst
