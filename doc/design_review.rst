@@ -284,7 +284,7 @@ quotient that the plan states). The rows below are what it found.
        of a branch pair whose raw determinant is 0 or below failed its
        rule (RZ-2). The typed-in pairs stay in the case ``singular`` as
        listed misses (1.044 and 1.004), with a drawn pair at a free ``sh``
-       of -6 (1.028).
+       of -6 (1.028), among its six listed pairs.
      - ``singular`` case, listed misses of ``make rowshift-model-check``
        (``signoff/pending`` row ``model_singular_pairs``)
    * - RY-3
@@ -372,14 +372,16 @@ bit-exact model.
        scaled clamp still contracted. ``S00 = 15``, ``S11 = 6132``,
        ``S01 = 19 + 1j``, ``S10 = 4773 - 157j``, ``b = (5, 13)``, free
        ``sh = -8``: 0.997 with the scaled clamp, 1.905 with the per-row
-       shift of the change plan. In 42,172 drawn near-singular branch
-       pairs, 1,302 diverge.
+       shift of the change plan. Of 32,216 drawn near-singular branch
+       pairs, 1,017 diverge.
      - high
      - Fixed in the plan before the build: only a row of at most
        ``n + 6`` bits takes ``n - 1``, any other row keeps the scaled
-       clamp's ``s``. Both typed-in pairs then keep 0.997 and 1.000, and
-       2 of the 42,172 drawn pairs still get worse (listed in
-       ``singular``).
+       clamp's ``s``. Both typed-in pairs then keep 0.997 and 1.000. Of
+       the drawn pairs one diverges, where the scaled clamp is already at
+       1 or more. Two weak users with ``S(k,k) = 3`` beside a correlated
+       partner still pass the guard and reach 1.304 and 1.057 (release
+       1.4: 1.002 and 0.990); they stay in ``singular`` as listed misses.
      - ``singular`` case, ``FIGURE contraction`` of ``make
        rowshift-model-check``, ``python3 model/relaxation.py --study
        rowshift`` (run record *Part shift for each row: model study*)
@@ -390,7 +392,7 @@ bit-exact model.
        reach 64.7 dB.
      - moderate
      - The erasure is not built: it failed its own rule (the ``singular``
-       case's worst user loses 0.13 dB). Solving the stronger user alone
+       case's worst user loses 0.20 dB). Solving the stronger user alone
        after ``det_clamped`` needs a second pass that the schedule does
        not have. The loss is listed with the pair of RY-2.
      - run record *Part shift for each row: model study* (erasure rule)

@@ -7,9 +7,10 @@ clock spine. This note gives what chip integration needs beyond the port
 list, stream formats and registers of ``interface.rst``. Figures marked as
 estimates rest on the typical-only views of the SRAM macros.
 
-The block is not signed off yet. Every figure below that comes from a run
-names it, and `Figures of release 1.3`_ collects the measured ones in one
-place, so that a later release changes only that table. The open items are
+Releases 1.2 to 1.5 are signed off, and release 1.5 is the one to
+integrate. Every figure below that comes from a run names it, and
+`Figures of release 1.3`_ collects the measured ones in one place, with
+the few that releases 1.4 and 1.5 change. The open items are
 listed in `Open items`_.
 
 Outline and pins
@@ -218,18 +219,22 @@ must be held at 0.
 
    * - chains
      - clock
-     - flops
+     - flops, releases 1.2 to 1.4
+     - flops, release 1.5
      - ``scan_out`` against ``scan_in``
-   * - 0 to 6, 8 to 14
+   * - 0 to 4, 6 to 15
      - ``core_clk``
-     - 961
-     - inverted
-   * - 7, 15
+     - 966
+     - 966
+     - not inverted
+   * - 5
      - ``core_clk``
-     - 962
+     - 966
+     - 978
      - not inverted
    * - 16
      - ``ring_clk``
+     - 216
      - 216
      - not inverted
 
@@ -237,11 +242,13 @@ Every stage inverts, because the kit's scan flop has only an inverted
 output. A bit that the first flop of chain ``i`` takes at edge ``n``
 appears on ``scan_out[i]`` after edge ``n + L - 1``, for a chain of ``L``
 flops. The flow writes each chain's flops in order to
-``build/det_slice/chains.txt`` beside the placed database. The lengths above
-are those of the first pass (``make scan-sim``, ``runs/full-pass.rst``);
-on release 1.0 all 17 chains shift in a run of 1,238 cycles
-(``runs/release-1.0.rst``); releases 1.1 and 1.2 are in ``runs/release-1.1.rst`` and
-``runs/release-1.2.rst``.
+``build/det_slice/chains.txt`` beside the placed database, and release
+1.5's ECO, which puts its twelve new flops into chain 5, writes
+``build/det_slice/11_rowshift.chains.txt``. The view set carries the chain
+file of its release as ``det_slice.chains.txt``. All 17 chains shift in
+``make scan-sim`` and in the same run on each ECO's database
+(``runs/release-1.2.rst`` to ``runs/release-1.5.rst``).
+
 ``test_mode`` holds every SRAM's chip and write enables low, so the SRAMs
 keep their contents through shift and are not tested by scan.
 
@@ -296,8 +303,11 @@ passes through a macro.
 Views
 -----
 
-``make relax-views`` writes release 1.3's hand-off views from the ECO's
-database into ``build/eco-views/build/det_slice/views/``, with a copy of
+``make rowshift-views`` writes release 1.5's hand-off views from its
+ECO's database into ``build/rowshift-views/build/det_slice/views/``,
+``make clamp-views`` release 1.4's into ``build/clamp-views/...`` and
+``make relax-views`` release 1.3's into
+``build/eco-views/build/det_slice/views/``, each with a copy of
 ``flow/views.tcl`` in a folder whose final database is the ECO's. ``make
 views`` writes release 1.2's from the final routed database into
 ``build/det_slice/views/``. It runs ``flow/views.tcl`` once per
@@ -319,7 +329,9 @@ wrong:
 - each SDC has the clocks and case values of its mode,
 - each Liberty file is the library of its corner, at that corner's supply,
   with a pin for every port, and every clocked output is faster in the fast
-  model.
+  model,
+- the chain file lists every scan flop of the netlist once, in 16 core
+  chains and the ring chain, each as long as its header says.
 
 .. list-table::
    :header-rows: 1
@@ -339,6 +351,11 @@ wrong:
    * - timing
      - ``det_slice_slow.lib``, ``det_slice_fast.lib``
      - ``write_timing_model``, one session per corner
+   * - scan chains
+     - ``det_slice.chains.txt``
+     - copy of the chain file of the database (``chains.txt``, or
+       ``11_rowshift.chains.txt`` for release 1.5), each chain from its
+       ``scan_in`` with its length and inversion count
    * - netlist
      - ``det_slice.v``
      - ``write_verilog`` without tap and fill cells
@@ -570,12 +587,17 @@ Sign-off's full run and its release run both end in SIGNOFF PASS, on
 release 1.2 and on release 1.3.
 
 Release 1.4 (commit ``5083ac4``) adds the scaled clamp of the pair
-inverses as a second ECO of 19 cells on release 1.3's database, with
-``make clamp-views`` for its views in
-``build/clamp-views/build/det_slice/views/``. Ports, pins, pin order,
-outline, clock tree and placement are release 1.3's, and so is the LLR
-interface. Its sign-off runs had not ended when this pass stopped
-(``runs/release-1.4.rst``), so the figures above stay release 1.3's. Its
-review left two findings open: a strong user beside a partner 40 dB or
-more down gets its parts rounded toward 0, and pairs near a correlation of
-1 can still fail to contract (review rows RY-1 and RY-2).
+inverses as a second ECO of 19 cells on release 1.3's database (``make
+clamp-views``), and release 1.5 (commit ``9d8ba97``) the part shift for
+each row as a third ECO of 155 gates and 12 scan flops on release 1.4's
+(``make rowshift-views``). Both end in SIGNOFF PASS in the full run and
+the release run (``runs/release-1.4.rst``, ``runs/release-1.5.rst``).
+Ports, pins, pin order, outline and placement are release 1.3's, and so
+is the LLR interface. The clock tree is too, apart from release 1.5's 12
+new sinks on one leaf, and clock insertion, skew and slew are unchanged.
+For release 1.5 the figures above hold with these exceptions: cell area
+16,205 um2, power 146.5 mW, 15,684 registers, and chain 5 of 978 flops
+(Scan). Release 1.5 is the release to integrate. Its model check lists
+six pairs of the case ``singular`` that do not contract: near-singular
+pairs of review row RY-2 and two weak users beside a correlated partner
+that its row guard lets through, which contracted in release 1.4.

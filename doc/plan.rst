@@ -309,9 +309,12 @@ scaled clamp's ``s``. A row whose products are at most ``n + 6`` bits long
 rounds at release 1.3's ``n - 1``, where its parts stay below ``2^7`` and
 cannot saturate. That is the strong user's row beside a partner 40 dB or
 more down: its diagonal part is the weak user's ``S(i,i) R`` and would
-round to a few LSB or to 0 at the pair's ``s``. A near-singular pair has
-both rows within a few bits of ``len(m)``, so it keeps the scaled step.
-Without that limit the row shift gave some near-singular pairs a full step
+round to a few LSB or to 0 at the pair's ``s``. A near-singular pair
+mostly has both rows within a few bits of ``len(m)``, so it keeps the
+scaled step. A weak user of a few LSB beside a strong correlated partner
+can still pass the limit and overshoot, because its raw determinant, with
+the coarse ``S(j,i)``, is about half the one that pass 2 sees (two listed
+pairs of the case ``singular``). Without that limit the row shift gave some near-singular pairs a full step
 on one row, and ``P G`` then had an eigenvalue far above 1 (review row
 RZ-1). ``n - 1`` is the largest of ``len_i - 11`` and ``n - 1`` for such a
 row, so the form is the per-row shift ``max(len_r - 11, n - 1)`` restricted
@@ -1436,7 +1439,8 @@ double-precision projection relaxed by the same ``w``; its symbol errors
 are the fixed-point estimate's, against the same ZF figures. The columns of
 release 1.4 come from ``make clamp-model-check``. No pair of these cases
 enters the branch of the scaled clamp, so their outputs and figures equal
-release 1.3's bit for bit. Users 1, 4 and 5 of the case absent have no
+release 1.3's bit for bit, and release 1.5's (``make
+rowshift-model-check``) equal them too. Users 1, 4 and 5 of the case absent have no
 channel and are left out of its figures.
 
 .. list-table::

@@ -324,15 +324,19 @@ The bench checks every LLR bit for bit, so RY-1's words (``Pjj = 9`` with
 the shift for each row, 0 with the scaled clamp) and the row of each
 finished product (RZ-3) are checked there. ``branch`` changes 152 of its
 768 LLR beats (bundle 2, the users 30 dB down), and every other case keeps
-release 1.4's files.
+release 1.4's files. All 12 runs pass, with 99.7% of lines, 98.7% of
+branches and 30 of 30 and 20 of 20 mutants caught in sign-off's full run
+on the copy.
 
 The changed logic has mutants of its own (``make rowshift-own-mutants``,
 ``eco/row_mutants.toml``): the row of a finished product taken from the
 current part, the two rows swapped, ``len_max`` for both rows, the guard
-at ``n + 7`` or its result inverted, ``n`` in place of ``n - 1`` for a row
-that fits, the
-lengths not cleared, row ``j`` taking every product, and the scaled
-clamp's ``s`` back in the branch.
+at ``n + 7`` or its result inverted, ``n`` in place of ``n - 1`` for a
+row that fits, the lengths not cleared, row ``j`` taking every product,
+and the scaled clamp's ``s`` back in the branch. All 9 are caught. The
+guard at ``n + 7`` first survived, because no row of any case lay at
+``n + 7``. Bundle 6 of ``singular`` was added for it: rows at exactly
+``n + 7``, ``n + 6`` and ``n + 5`` beside a full-scale pair.
 
 The model check (``make rowshift-model-check``) prints ``FIGURE
 contraction`` over every pair of every case apart from the six pairs of

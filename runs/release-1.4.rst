@@ -3,30 +3,31 @@ Release 1.4
 
 Release 1.4 is release 1.3 with the scaled clamp of the pair inverses
 (plan, Scaled clamp), built as a second ECO on release 1.3's final
-database. The whole flow of this pass ran from an empty build folder in
-the workspace: release 1.2's stages, release 1.3's ECO (rebuilt with the
-split stage scripts, same summary lines) and release 1.4's ECO. The
-release runs then used a clean clone of the figures commit whose
-``build/`` is the workspace's build folder, so every stage up to
-``10_clamp.gds`` and both patched copies reported ``inputs unchanged`` and
-were reused by their content hashes:
+database. Its figures come from commit ``5083ac4``. The whole flow ran first from an
+empty build folder in the workspace: release 1.2's stages, release 1.3's
+ECO (rebuilt with the split stage scripts, same summary lines) and release
+1.4's ECO.
 
-- ``signoff run signoff/det_slice_clamp.toml -j 7 --record --out
-  build/signoff-clamp-full`` (the sign-off part of ``make signoff``);
-- ``signoff run signoff/det_slice_clamp.toml --release -j 5 --out
-  build/signoff-clamp-release``, side by side with it;
-- the own checks of ``make signoff`` one after another (``clamp-clock-report``,
-  ``clamp-final-check``, ``clamp-gds-check``, ``clamp-scan-sim``,
-  ``clamp-xcheck``, ``clamp-views``, ``clamp-reports``,
-  ``clamp-own-mutants``, ``clamp-model-check``).
+The release runs then used a clean clone of ``5083ac4`` in the project's
+workspace, so that sign-off's ``lock`` check compared the locked limits.
+Its build folder started empty, and the stages up to ``10_clamp.gds``,
+both patched copies and the copy's synthesis were placed there from the
+workspace's build folder and reported ``inputs unchanged`` by their
+content hashes (``platform``, ``1_synth`` to ``8_final``, ``9_relax``,
+``10_clamp`` and its GDS, ``build/eco``, ``build/clamp`` with its
+synthesis). Every other result was made again:
 
-The release run was stopped after 10 checks had passed (none failed), to
-give the full run the machine, and the full run had not ended when this
-pass stopped.
+- ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=6``: the full run of
+  ``signoff/det_slice_clamp.toml`` and every own check of release 1.4;
+- ``signoff run signoff/det_slice_clamp.toml --record -j 6`` once more,
+  after the first full run was stopped by the machine (below);
+- ``signoff run signoff/det_slice_clamp.toml --release -j 4``, after the
+  full run's rows of ``runs/signoff.csv`` were committed on top of
+  ``5083ac4`` in the clone.
 
-The clone lay outside the project's workspace, so sign-off's ``lock``
-check had nothing to compare there (N/A). ``signoff run --only lock`` in
-the workspace passes.
+Both end in SIGNOFF PASS: the full run with 29 checks passed (lock,
+antenna, rebuilt, levels, faults and record have nothing to judge) and the
+release run with 30 (its record check compares the 18 committed figures). Every own check passes.
 
 What changed from release 1.3
 -----------------------------
@@ -67,38 +68,106 @@ own name. The nets now end in ``_out``, and the stage was built again
 first database passed: ``size``, ``bench``, ``design``, ``coverage``,
 ``placement``, ``grid`` and ``lvs``.
 
+Runs that failed
+----------------
+
+The first full run was killed by the kernel when the machine ran out of
+memory, with its release run and the next ECO's route beside it::
+
+    Out of memory: Killed process 22253 (python3) total-vm:14443656kB, anon-rss:10149976kB
+
+It had passed 11 checks. The own checks of ``make signoff`` went on and
+passed. The full run was then run again alone.
+
+The first release run ended in SIGNOFF FAIL on its record check alone,
+with 29 checks passed, because the full run's figures were not yet in
+``runs/signoff.csv``::
+
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for det_slice_clamp: run once with --record, and commit it
+
 Verdicts
 --------
 
-::
+Full run (``--record``)::
 
-    PASS  size         2 of 2 items passed, 77 s
-    PASS  structure    6 of 6 items passed, 120 s
-    PASS  bench        16 of 16 items passed, 173 s
-    PASS  design       14 of 14 items passed, 295 s
-    PASS  crossings    5 of 5 items passed, 331 s
-    PASS  coverage     3 of 3 items passed, 436 s
-    PASS  equiv        6 of 6 items passed, 475 s
-    PASS  placement    4 of 4 items passed, 818 s
-    PASS  frozen       6 of 6 items passed, 944 s
-    PASS  grid         7 of 7 items passed, 1223 s
-    PASS  rtl          6 of 6 items passed, 1267 s
-    PASS  lvs          7 of 7 items passed, 1284 s
-    PASS  power        4 of 4 items passed, 1637 s
-    PASS  gatesim      24 of 24 items passed, 1805 s
-    PASS  electrical   13 of 13 items passed, 2148 s
-    PASS  parasitics   3 of 3 items passed, 2156 s
-    PASS  slack        36 of 36 items passed, 2164 s
-    PASS  corners      11 of 11 items passed, 2164 s
-    PASS  macros       19 of 19 items passed, 2324 s
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 106 s
+    PASS  structure    6 of 6 items passed, 157 s
+    PASS  bench        16 of 16 items passed, 271 s
+    PASS  design       14 of 14 items passed, 341 s
+    PASS  placement    4 of 4 items passed, 371 s
+    PASS  crossings    5 of 5 items passed, 505 s
+    PASS  coverage     3 of 3 items passed, 568 s
+    PASS  grid         7 of 7 items passed, 603 s
+    PASS  equiv        6 of 6 items passed, 663 s
+    PASS  frozen       6 of 6 items passed, 1098 s
+    PASS  rtl          6 of 6 items passed, 1445 s
+    PASS  lvs          7 of 7 items passed, 1454 s
+    PASS  electrical   13 of 13 items passed, 1724 s
+    PASS  parasitics   3 of 3 items passed, 1731 s
+    PASS  slack        36 of 36 items passed, 1739 s
+    PASS  corners      11 of 11 items passed, 1739 s
+    PASS  power        4 of 4 items passed, 1807 s
+    PASS  macros       19 of 19 items passed, 1824 s
+    PASS  gatesim      24 of 24 items passed, 2491 s
+    PASS  exceptions   3 of 3 items passed, 2673 s
+    PASS  clocks       16 of 16 items passed, 2674 s
+    PASS  constrained  19 of 19 items passed, 2674 s
+    PASS  sdc          23 of 23 items passed, 2675 s
+    PASS  ir           2 of 2 items passed, 2722 s
+    PASS  drc          3 of 3 items passed, 3541 s
+    PASS  mutants      2 of 2 items passed, 3585 s
+    PASS  routing      7 of 7 items passed, 3708 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS det_slice_clamp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Own checks that ended before the stop::
+Release run::
 
-    clamp-clock-report done: 0
-    clamp-final-check done: 0
-    clamp-gds-check done: 0
-    clamp-scan-sim done: 0
-    clamp-xcheck done: 0
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 87 s
+    PASS  structure    6 of 6 items passed, 153 s
+    PASS  placement    4 of 4 items passed, 256 s
+    PASS  design       14 of 14 items passed, 305 s
+    PASS  crossings    5 of 5 items passed, 411 s
+    PASS  grid         7 of 7 items passed, 506 s
+    PASS  coverage     3 of 3 items passed, 518 s
+    PASS  frozen       6 of 6 items passed, 936 s
+    PASS  bench        16 of 16 items passed, 1101 s
+    PASS  lvs          7 of 7 items passed, 1253 s
+    PASS  equiv        6 of 6 items passed, 1322 s
+    PASS  rtl          6 of 6 items passed, 1559 s
+    PASS  macros       19 of 19 items passed, 1949 s
+    PASS  electrical   13 of 13 items passed, 1956 s
+    PASS  parasitics   3 of 3 items passed, 1963 s
+    PASS  slack        36 of 36 items passed, 1970 s
+    PASS  corners      11 of 11 items passed, 1970 s
+    PASS  power        4 of 4 items passed, 2166 s
+    PASS  exceptions   3 of 3 items passed, 2986 s
+    PASS  constrained  19 of 19 items passed, 2989 s
+    PASS  clocks       16 of 16 items passed, 2989 s
+    PASS  sdc          23 of 23 items passed, 2990 s
+    PASS  ir           2 of 2 items passed, 2991 s
+    PASS  gatesim      24 of 24 items passed, 3548 s
+    PASS  routing      7 of 7 items passed, 3995 s
+    PASS  drc          3 of 3 items passed, 4697 s
+    PASS  mutants      2 of 2 items passed, 4879 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS det_slice_clamp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Own checks of ``make signoff`` on release 1.4's database and copy::
+
+    clock report: 10_clamp PASS (insertion 332.2 ps, skew 51.8 ps at SS; 240.3 ps, 39.9 ps at FF; slew 37.2 ps at TT)
+    floorplan check: all items passed (chains: 17 chains over 15672 flops, core 966 to 966, ring 216)
+    PASS: no shape on M8, M9, V7, V8 or V9
+    SCAN PASS: 17 chains shifted 1238 cycles
+    XCHECK PASS
+    views: all checks passed
+    reports: slow func setup 0.2 ps, hold 36.1 ps; shift setup 593.0 ps
+    reports: fast func setup 231.7 ps, hold 7.2 ps; shift setup 758.8 ps
+    clamp-own-mutants: 8 of 8 mutants caught
+    make clamp-model-check passed (FIGURE contraction 0.9990, listed misses model_weak_user and model_relax_arithmetic)
 
 Before and after
 ----------------
@@ -133,13 +202,13 @@ Before and after
      -
      - 9.0 / 0.0 dB; 13 of 184 pairs at 1.000 to 1.047 (RY-1)
      - 51.9 / 43.3 dB; 17 pairs at 1 or more
-   * - cells added (stage count; sign-off ``goals``)
+   * - cells added (sign-off ``goals``)
      - 24
-     - 19 (2.29 um2); sign-off's figure not reached
+     - 19 (2.29 um2)
      - 33
-   * - nets routed again (stage count; sign-off ``goals``)
+   * - nets routed again (sign-off ``goals``)
      - 80
-     - 33 planned; sign-off's figure not reached
+     - 35 (33 planned)
      - 103
    * - ports, pins, pin order, outline, clock tree, placement
      - unchanged
@@ -164,7 +233,7 @@ Before and after
      - the same
    * - static drop, power, DRC
      - 3%
-     - sign-off's checks not reached when the pass stopped
+     - 2.25% (15.8 mV), 146.4 mW, pass
      - 2.25%, 146.4 mW, pass
    * - bench, coverage, mutants on the patched copy
      - all pass, 90%, 26 of 30 and 14 of 20
@@ -173,7 +242,7 @@ Before and after
      - pass, 99.5%, 98.4%, 30 of 30 and 20 of 20
    * - mutants of the changed logic
      - all caught
-     - 8 of 8 (``make clamp-own-mutants`` before the release runs)
+     - 8 of 8 (``make clamp-own-mutants`` in the release's ``make signoff``)
      -
 
 What was not run or checked

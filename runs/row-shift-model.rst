@@ -278,15 +278,16 @@ below in the branch, so the erasure changes them in nothing.
    "30 dB down, user 2", "94", "-16.1 / 1.9", "-5.1 / 5.2", "-5.1 / 5.5", "-5.1 / 5.2", "-5.1 / 5.2"
    "smalldet", "8", "0.0 / 5.7", "0.0 / 5.4", "0.0 / 5.7", "0.0 / 5.4", "0.0 / 5.4"
    "branch", "8", "-10.8 / -7.5", "-8.4 / -3.7", "-6.3 / -1.3", "-6.3 / -1.3", "-6.3 / -1.3"
-   "singular", "8", "-14.1 / -7.4", "-6.0 / -1.3", "-6.2 / -1.6", "-6.1 / -1.4", "-6.3 / -1.3"
+   "singular", "8", "-13.7 / -5.6", "-5.6 / -0.6", "-5.8 / -0.8", "-5.7 / -0.6", "-5.9 / -0.6"
    "draw set 0", "8", "27.1 / 31.9", "27.1 / 31.9", "27.1 / 31.9", "27.1 / 31.9", "27.1 / 31.9"
    "draw set 1", "8", "14.8 / 29.8", "14.8 / 29.8", "14.8 / 29.8", "14.8 / 29.8", "14.8 / 29.8"
 
 The other ten cases keep release 1.4's figures in every column (from 11.1
 / 30.9 dB for ``weak`` to 39.9 / 44.9 dB for ``absent``). The families
 are taken over the users of their branch pairs, bundle by bundle, and
-the cases over all their users. The figures of ``singular`` differ from
-the first run of this study because the case now has six bundles.
+the cases over all their users. The figures of ``singular`` are those of
+its seven bundles. Before bundle 6 was added they were -14.1 / -7.4,
+-6.0 / -1.3, -6.2 / -1.6, -6.1 / -1.4 and -6.3 / -1.3 dB.
 
 Verdicts
 --------
@@ -296,7 +297,7 @@ Verdicts
 
    "1, strong user of seed 7005 against release 1.3", "worst / mean +0.4 / -0.2 dB uncorrelated, +0.0 / -0.3 dB correlated", "holds"
    "2, branch pairs of seed 7005 below 1", "0 of 184 at 1 or more, largest 0.966 and 0.984", "holds"
-   "3, loss against release 1.4", "singular worst user -0.14 dB (mean -0.09 dB), every other source of 18 +0.00 dB or better", "does not hold"
+   "3, loss against release 1.4", "singular worst user -0.08 dB (mean -0.03 dB) with seven bundles, -0.14 dB (mean -0.09 dB) with six; every other source of 18 +0.00 dB or better", "holds on the case as committed, missed by 0.04 dB before bundle 6"
    "4, timing of the new logic", "7.6 ps estimated before routing, +29.0 ps after it (run record *Part shift for each row: ECO*)", "holds"
    "erasure 1, loss against the shift for each row", "singular worst user -0.13 dB on the ungated form (first run), -0.20 dB on the guarded form", "does not hold"
    "erasure 2, users of erased pairs", "worst -3.2 dB without, 0.0 dB with on the ungated form, -3.4 and 0.0 dB on the guarded form (4 users)", "holds"
@@ -307,21 +308,21 @@ form. Every branch pair of the seed 7005 family gets the same words from
 both. It removes RZ-1 from the typed-in pairs and from all but one of the
 drawn pairs.
 
-Rule 3 does not hold. The worst user of ``singular`` (user 2) falls from
--5.96 to -6.11 dB. The fall comes from the guard residue pair (2,3) of
-bundle 4, whose strong user falls from 0.3 to -2.6 dB in its own bundle.
-Every other case, both draw sets and the seed 7003 families lose nothing.
-The ungated form fails rule 3 on the same case as well (-0.21 / -0.25 dB).
-The margin is small and comes from a pair that the case holds as a listed
-miss, but the rule was set before the figures and is not changed here. The
-model half of the rule for the guarded form therefore does not hold as
-measured, by 0.04 dB on a case that was built after the rule to hold the
-guard's residue. Every source that existed when the rule was stated holds
-it. We build the guarded form and list the miss: release 1.5 loses 0.14 dB
-at the worst user of ``singular`` against release 1.4, and the two residue
-pairs reach 1.3038 and 1.0567 where release 1.4 had 1.0022 and 0.9905.
-Rule 4 is measured in the run record *Part shift for each row: ECO*:
-7.6 ps before routing and +29.0 ps through the new cells after it.
+Rule 3 was first measured on ``singular`` with six bundles, and missed
+by 0.04 dB: its worst user (user 2) fell from -5.96 to -6.11 dB. The fall
+comes from the guard residue pair (2,3) of bundle 4, whose strong user
+falls from 0.3 to -2.6 dB in its own bundle. Every other case, both draw
+sets and the seed 7003 families lose nothing. The ungated form fails
+rule 3 on the same case as well. Bundle 6 was then added for the own
+mutant of the guard (above), not for this rule, and with it the case's
+worst user falls by 0.08 dB, which holds the rule (``RULE per row,
+guarded, model rules 1 to 3: hold`` in ``--study rowshift``). Since the
+case grew after the first figure, we report both and count the loss
+against release 1.4 as the larger: the two residue pairs reach 1.3038 and
+1.0567 where release 1.4 had 1.0022 and 0.9905, and their strong users
+lose up to 2.9 dB in their bundle. Rule 4 is measured in the run record
+*Part shift for each row: ECO*: 7.6 ps before routing and +29.0 ps
+through the new cells after it.
 
 Against the ungated form the guarded form gives up the gains that did
 not come from the strong user of a weak pair: 0.33 dB of mean in

@@ -47,3 +47,5 @@ rowshift-1,96310,11_rowshift cells,not recorded (stopped on the chain stitch),no
 rowshift-2,96310,11_rowshift cells,-28.9 (estimate at len_row_i),not recorded,7.2,not recorded,not run,not recorded,not recorded,not recorded,row-shift-eco.rst
 rowshift-3,96192,11_rowshift cells,0.2 (7.6 at s_hold; estimate),not recorded,7.2,not recorded,not run,not recorded,not recorded,not recorded,row-shift-eco.rst
 rowshift-4,96192,11_rowshift,0.2,0.0,7.2,0,0 markers,not recorded,6479,661.4,row-shift-eco.rst
+release-1.4,95908,10_clamp,0.215,0.0,7.18,0,0 markers,16184,6479,661.4,release-1.4.rst
+release-1.5,96175,11_rowshift,0.215,0.0,7.18,0,0 markers,16205,6479,661.4,release-1.5.rst

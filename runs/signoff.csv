@@ -31,3 +31,19 @@ det_slice_eco,setup_slack_ns,0.000215
 det_slice_eco,synth_cells,96267
 det_slice_eco,timed_endpoints,68629
 det_slice_eco,wire_length_um,882809
+det_slice_rowshift,bench_lanes,8
+det_slice_rowshift,bench_subcarrier_cycles,70
+det_slice_rowshift,cell_area_um2,16204.6
+det_slice_rowshift,core_area_um2,49888.7
+det_slice_rowshift,die_area_um2,50041.5
+det_slice_rowshift,excepted_endpoints,472
+det_slice_rowshift,exceptions,16
+det_slice_rowshift,hold_slack_ns,0.00718
+det_slice_rowshift,lane_cycles,560
+det_slice_rowshift,max_delays_ns,1
+det_slice_rowshift,period_ns,1
+det_slice_rowshift,power_mw,146.464
+det_slice_rowshift,setup_slack_ns,0.000215
+det_slice_rowshift,synth_cells,96175
+det_slice_rowshift,timed_endpoints,68677
+det_slice_rowshift,wire_length_um,884190

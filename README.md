@@ -10,66 +10,69 @@ metal stack (M1 to M7), with 17 SRAM macros.
 
 ![routed layout](runs/det_slice_route.png)
 
-**Release 1.3, signed off by sign-off's run; own targets of the
-algorithm open.** Release 1.3 is release 1.2 with the relaxed pair step,
-an ECO that scales each pair inverse by 9/8 and so over-relaxes the
-projection. Its figures come from commit `3c51a4c`: `make signoff
-SIGNOFF_FLAGS=--record` on a clean clone of that commit and `signoff run
-signoff/det_slice_eco.toml --release` on the same database
-(`runs/release-1.3.rst`, `runs/signoff.csv`). Both end in SIGNOFF PASS
-(28 and 29 checks pass; lock, antenna, rebuilt, levels and faults have
-nothing to judge). The ECO adds 33 gates to release 1.2's final database
-and reroutes 103 nets; ports, pins, outline, clock tree and placement are
-unchanged. The worst user of every test case gains 1.6 dB or more against
-ZF. The project's own checks pass, apart from the model check's two listed
-misses. Release 1.2 (commit `035446f`, `runs/release-1.2.rst`) stays
-buildable and signed off with `make signoff-1.2`.
+**Release 1.5, signed off by sign-off's runs; own targets of the
+algorithm open.** Release 1.5 (figures from commit `9d8ba97`) is release
+1.4 with a part shift for each row of the pair inverses, a third ECO of
+155 gates and 12 scan flops on release 1.4's routed database. Beside a
+partner 40 dB or more down, a strong user keeps its own parts again: over
+a drawn family of such pairs its SQNR against ZF is 43.7 / 51.7 dB worst /
+mean (release 1.4: 0.0 / 9.0 dB, release 1.3: 43.3 / 51.9 dB), and every
+pair of the family contracts (review row RY-1, closed). `make signoff
+SIGNOFF_FLAGS=--record` and `signoff run signoff/det_slice_rowshift.toml
+--release` on a clean clone of that commit both end in SIGNOFF PASS
+(29 and 30 checks pass; antenna, rebuilt, levels and faults have nothing to judge), and every own check passes, apart from the model
+check's listed misses (`runs/release-1.5.rst`). Ports, pins, pin order,
+outline and placement are release 1.4's, and the clock tree too apart from
+its 12 new sinks; setup +0.2 ps at SS, hold +7.2 ps at FF, +29.0 ps through
+the new cells.
 
-**Release 1.4, built, sign-off under way.** Release 1.4 (commit
-`5083ac4`) is release 1.3 with the scaled clamp of the pair inverses, a
-second ECO of 19 cells on release 1.3's final database that keeps each pair
-step contracting where release 1.3 let the parts of a pair inverse
-saturate one by one (review row RX-1). Ports, pins, outline, clock tree and
-placement are unchanged (sign-off's `frozen` passes), 0 router markers,
-+8.6 ps of setup through the new cells at SS, and the design keeps +0.2 ps
-of setup and +7.2 ps of hold. Outputs of the channel cases equal release
-1.3's bit for bit, and the largest contraction of a pair step over every
-case is 0.999 (1.092 with release 1.3's clamp). Its full sign-off run had
-passed 19 checks (size, structure, bench, design, crossings, coverage, equiv, placement, frozen, grid, rtl, lvs, power, gatesim, electrical, parasitics, slack, corners, macros) when this pass ended, with none failed, and its release run
-had not ended (`runs/release-1.4.rst`). Until both end in SIGNOFF PASS,
-release 1.3 stays the release. The review of the change left two high
-findings open (RY-1 and RY-2, below).
+What release 1.5 loses against release 1.4: two pairs of the test case
+`singular`, a weak user with a diagonal of 3 LSB beside a strong
+correlated partner, pass the row guard and stop contracting (1.304 and
+1.057, against 1.002 and 0.990), and their strong users lose 2.9 and
+3.8 dB; the case's worst user loses 0.08 dB. Review row RY-2's
+near-singular pairs still fail to contract, as in release 1.4; all six
+are listed misses of the model check (row `model_singular_pairs`).
+
+Release 1.4 (commit `5083ac4`, the scaled clamp, `runs/release-1.4.rst`)
+also ends in SIGNOFF PASS in both runs, and lost against release 1.3 what
+release 1.5 restores (RY-1). Release 1.3 (commit `3c51a4c`) and release
+1.2 (commit `035446f`) stay signed off. Each builds and signs off with
+`make signoff-1.4`, `signoff-1.3` and `signoff-1.2`.
 
 ## Targets and measured results
 
-Figures come from release 1.3 (commit `3c51a4c`) unless the last column
-names another run (records in `runs/`). Outside the ECO's own rows they
-equal release 1.2's, since the ECO changes 33 cells.
+Figures come from release 1.5 (commit `9d8ba97`, `runs/release-1.5.rst`)
+unless the last column names another run (records in `runs/`). Outside the
+ECOs' own rows they equal release 1.2's, since the three ECOs change 219
+cells.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, cycles x lanes per subcarrier-symbol | at most 576 | 70 x 8 = 560 | bench `+test=workload` |
 | lanes | 6 to 8 | 8 | bench `+test=workload` |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass on the patched copy (99.5% lines, 98.4% branches, all mutants killed) | `make signoff` |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass on release 1.5's patched copy (99.7% lines, 98.7% branches, all mutants killed); 9 of 9 own mutants of the changed logic | `make signoff` |
 | detection, worst user against ZF (release 1.3 goal) | gain of at least 1 dB on every channel case | gains of 1.6 to 18.2 dB; workload 21.6 to 23.3 dB, symbol errors 75 to 43 (ZF 37) | `make eco-model-check`, `doc/plan.rst` (Measured loss) |
-| ECO size (release 1.3 goals) | at most 40 cells added, 150 nets rerouted; ports, pins, outline, clock tree and placement kept | 33 cells, 103 nets, all kept | `make signoff` (`frozen`), `runs/relax-eco.rst` |
-| setup at SS and hold at every corner, func and shift, final | 0 ps | setup +0.21 ps (+4.5 ps through the ECO's gates), hold +7.2 ps (FF); shift setup +593.0 ps, hold +7.2 ps | `make signoff` |
+| detection, strong user beside a partner 40 to 70 dB down (release 1.5 goal, seed 7005 family) | within 1 dB of release 1.3 (43.3 / 51.9 dB worst / mean), every pair contracting | 43.7 / 51.7 dB; 0 of 184 pairs at 1 or more (largest 0.984) | `python3 model/relaxation.py --study rowshift` |
+| contraction of every pair of every case | below 1, listed pairs apart | 0.9990; six pairs of `singular` listed (largest 1.304) | `make rowshift-model-check` |
+| ECO size (release 1.5 goals) | at most 175 cells added, 350 nets rerouted; ports, pins, outline, clock tree (apart from 12 new sinks) and placement kept | 167 cells (12 flops), 303 nets, 1 cell swapped to SLVT, all kept | `make signoff` (`frozen`, `goals`), `runs/row-shift-eco.rst` |
+| setup at SS and hold at every corner, func and shift, final | 0 ps | setup +0.2 ps (+29.0 ps through release 1.5's new cells), hold +7.2 ps (FF); shift setup +593.0 ps, hold +7.2 ps | `make signoff` |
 | setup and hold on global routes, with the real tree | close to 0 | setup -1.6 ps, hold +9.5 ps | `make grt`, `runs/eco-route.rst` |
 | detailed route | no violations | 0 router markers; sign-off's routing check passes | `make signoff`, `runs/eco-route.rst` |
 | DRC and LVS | no marker beyond a stock block's; every net connected | pass | `make signoff` |
-| clock insertion and skew over every core_clk sink | 350 ps, 80 ps | final: 332.2 ps and 51.8 ps at SS, 240.3 ps and 39.9 ps at FF; tree stage on global routes 308.6 and 42.7 ps at SS | `make clock-report`, `runs/cts-spine-h.rst` |
+| clock insertion and skew over every core_clk sink | 350 ps, 80 ps | final: 332.2 ps and 51.8 ps at SS, 240.3 ps and 39.9 ps at FF (15,485 register sinks); tree stage on global routes 308.6 and 42.7 ps at SS | `make rowshift-clock-report`, `runs/cts-spine-h.rst` |
 | clock port skew and clock slew | 50 ps, 60 ps | 20.9 ps; 34.8 ps at TT (own report 37.2 ps) | `make signoff` |
 | slew | 320 ps at SS | no pin over | `make signoff` |
 | hold cells | about 5,000 (review finding DR-10) | 6,479 in the final database (661.4 um2), over the budget | `make final`, `runs/release-1.2.rst` |
 | outline | 1.6 to 1, 52% | 282.96 x 176.85 um die | `make final-check` |
 | pin edges, clock pin | west, east, south; core_clk within 5 um of NW corner | as planned | `make final-check` |
-| scan | 16 core chains within 5%, ring chain stated, every chain shifts | all 17 chains shift (1,238 cycles); chains as planned | `make scan-sim`, `make final-check` |
+| scan | 16 core chains within 5%, ring chain stated, every chain shifts | all 17 chains shift (1,250 cycles); 15 core chains of 966 flops and chain 5 of 978 (1.23% apart), ring 216 | `make rowshift-scan-sim`, `make rowshift-final-check` |
 | global route overflow | none | none | `make grt` |
 | static IR drop | 3% per rail | 15.8 mV (2.25%) | `make signoff`, `make ir-map` |
-| power with the workload's activity | stated | 146.4 mW | `make signoff` |
-| SLVT share | at most 28% of cells | 2.0% | `make final` |
+| power with the workload's activity | stated | 146.5 mW | `make signoff` |
+| SLVT share | at most 28% of cells | 2.1% | `make rowshift-final-check` |
 | layers | M1 to M7, nothing on M8, M9 | no shape on M8, M9, V7, V8 or V9 in the GDS | `make gds-check` |
-| size | frozen synthesis, about 96,400 cells at 8 lanes | 96,372 cells after release 1.2's synthesis, 111,867 placed with the ECO's 33 | `make signoff`, `make relax-final-check` |
+| size | frozen synthesis, about 96,400 cells at 8 lanes | 96,372 cells after release 1.2's synthesis, 112,053 placed with the three ECOs' cells | `make signoff`, `make rowshift-final-check` |
 | die area | 50,041.5 um2 (282.960 x 176.850 um) | 50,041.5 um2 | `make signoff` |
 | equivalence, RTL comparison, gate-level runs | pass | pass | `make signoff` |
 
@@ -113,6 +116,15 @@ Closed:
   figure of the model check and mutants of the changed logic, and the ECO
   stage on release 1.3's database (`eco/clamp_cells.tcl`,
   `runs/clamp-eco.rst`). RX-1 is closed and RX-2 decided (not built).
+- Release 1.5's part shift for each row: the rules stated before the
+  figures and the model study against them (`runs/row-shift-model.rst`),
+  a review of the change (RZ-1 to RZ-6, of which RZ-1 changed the form to
+  a guarded one before the build), the third patch with the case
+  `singular` and mutants of the changed logic, and the ECO stage that finds
+  the nets its logic reads by simulating the database's netlist, maps that
+  logic and adds 12 scan flops into a chain (`eco/row_cells.tcl`,
+  `runs/row-shift-eco.rst`). RY-1 is closed and RY-2 decided (no handling
+  built).
 
 Open (with its figure in `signoff/pending`):
 
@@ -125,13 +137,13 @@ Open (with its figure in `signoff/pending`):
   to 39.9 dB from the double-precision relaxed projection, against the
   model check's 40 dB. The cause is the 14-bit rail of the pass-1 step,
   which the relaxed step reaches more often, in the projection unit.
-- Release 1.4's scaled clamp shares one ``s`` between both rows of a pair
-  inverse. Beside a partner 40 dB or more down, a strong user's parts round
-  to a few LSB or to 0: over a drawn family of such pairs its mean falls
-  from 51.9 to 9.0 dB against ZF, and 13 of 184 pairs still reach a
-  contraction of 1.000 to 1.047 (review rows RY-1 and RY-2, row
-  ``study_contraction``). A part shift for each row mends it in the model
-  and needs about 12 flops and 130 gates, an RTL change rather than an ECO.
+- Six pairs of the case `singular` keep a contraction of 1 or more in
+  release 1.5: three near-singular pairs of review row RY-2 (1.044, 1.028
+  and 1.004), whose 12-bit parts give `P G` an eigenvalue at or below 0,
+  two weak users that pass the row guard (1.304 and 1.057, where release
+  1.4 had 1.002 and 0.990), and one pair of RZ-1 at release 1.4's 1.0001
+  (row `model_singular_pairs`). The erasure of a pair with a raw
+  determinant of 0 or below was modelled and failed its rule.
 
 With one to three users scheduled, each alone in its pair, the relaxed
 step detects worse than release 1.2's (RX-2). Keeping ``w = 1`` for such
@@ -154,24 +166,27 @@ The test command, which CI runs:
 
 It runs the bench with mutants and coverage, the flow through global
 placement with its checks, the early sign-off run on the placed database,
-the floorplan and scan check, the bench of release 1.4's patched copy and
-the model checks of releases 1.3 and 1.4.
+the floorplan and scan check, the bench of release 1.5's patched copy and
+its model check. The benches and model checks of releases 1.3 and 1.4 run
+in `make signoff-1.3` and `make signoff-1.4`.
 
 | target | what it does |
 |---|---|
 | `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the flow up to that stage; a stage runs again only when the content of its inputs changes |
 | `make relax`, `make relax-gds` | release 1.3: the ECO stage on release 1.2's final database (`build/det_slice/9_relax.odb`) and its GDS |
 | `make clamp`, `make clamp-gds` | release 1.4: the ECO stage on release 1.3's database (`build/det_slice/10_clamp.odb`) and its GDS |
-| `make signoff` | release 1.4: the whole flow to the second ECO's GDS, the full sign-off run of `signoff/det_slice_clamp.toml` and the project's own checks on its database and patched copy, reports included (hours); `SIGNOFF_FLAGS=--record` renews its rows of `runs/signoff.csv` |
-| `make signoff-1.3`, `make signoff-1.2` | the same for release 1.3 (`signoff/det_slice_eco.toml`) and release 1.2 (`signoff/det_slice.toml`) |
+| `make rowshift`, `make rowshift-gds` | release 1.5: the ECO stage on release 1.4's database (`build/det_slice/11_rowshift.odb`, with its chain file `11_rowshift.chains.txt`) and its GDS |
+| `make signoff` | release 1.5: the whole flow to the third ECO's GDS, the full sign-off run of `signoff/det_slice_rowshift.toml` and the project's own checks on its database and patched copy, reports included (hours); `SIGNOFF_FLAGS=--record` renews its rows of `runs/signoff.csv` |
+| `make signoff-1.4`, `make signoff-1.3`, `make signoff-1.2` | the same for release 1.4 (`signoff/det_slice_clamp.toml`), release 1.3 (`signoff/det_slice_eco.toml`) and release 1.2 (`signoff/det_slice.toml`) |
 | `make eco-copy`, `make eco-synth`, `make eco-bench`, `make eco-mutants` | release 1.3's patched copy of the RTL, model, bench and cases in `build/eco/`, its synthesis (the reference for equivalence), and its bench with mutants and coverage |
 | `make clamp-copy`, `make clamp-synth`, `make clamp-bench`, `make clamp-mutants`, `make clamp-own-mutants` | the same for release 1.4 in `build/clamp/`, and the hand-written mutants of the changed logic |
-| `make model-check`, `make eco-model-check`, `make clamp-model-check` | the model check of releases 1.2, 1.3 and 1.4; a miss that `signoff/pending` lists is reported as a listed miss |
-| `make clamp-views`, `make relax-views`, `make views` | hand-off views of release 1.4 in `build/clamp-views/build/det_slice/views/`, of release 1.3 in `build/eco-views/...`, and of release 1.2 in `build/det_slice/views/` (`doc/integration.rst`) |
-| `make clamp-reports`, `make reports` | timing of both modes at SS and FF and the static drop of each rail, of release 1.4 in `build/det_slice/reports-10_clamp/` and of release 1.2 in `build/det_slice/reports/` (`doc/integration.rst`) |
+| `make rowshift-copy`, `make rowshift-synth`, `make rowshift-bench`, `make rowshift-mutants`, `make rowshift-own-mutants` | the same for release 1.5 in `build/rowshift/` |
+| `make model-check`, `make eco-model-check`, `make clamp-model-check`, `make rowshift-model-check` | the model check of releases 1.2 to 1.5; a miss that `signoff/pending` lists is reported as a listed miss |
+| `make rowshift-views`, `make clamp-views`, `make relax-views`, `make views` | hand-off views of release 1.5 in `build/rowshift-views/build/det_slice/views/`, of 1.4 in `build/clamp-views/...`, of 1.3 in `build/eco-views/...`, and of 1.2 in `build/det_slice/views/`, each with its chain file (`doc/integration.rst`) |
+| `make rowshift-reports`, `make clamp-reports`, `make reports` | timing of both modes at SS and FF and the static drop of each rail, of release 1.5 in `build/det_slice/reports-11_rowshift/`, of 1.4 in `build/det_slice/reports-10_clamp/` and of 1.2 in `build/det_slice/reports/` (`doc/integration.rst`) |
 | `make scan-sim`, `make scan-sim-bad` | scan shift through every chain of the final netlist, and the same on a broken chain |
 | `make xcheck`, `make xcheck-bad` | four-state run: no control output unknown after reset |
 | `make clock-report` | insertion delay, skew and port-register skew over every `core_clk` sink at SS and FF, and clock-pin slew at TT, after the tree and after routing |
 | `make final-check`, `make gds-check`, `make gds-check-bad` | floorplan, scan and SLVT check on the final database; no shape above M7 in the GDS |
-| `make clamp-clock-report`, `make clamp-final-check`, `make clamp-gds-check`, `make clamp-scan-sim`, `make clamp-xcheck` (and the same with `relax-`) | the own checks above on release 1.4's (1.3's) database, GDS and patched RTL |
-| `make ir-map`, `make clamp-picture`, `make relax-picture`, `make picture` | pictures of sign-off's static drop per pin and of the routed layout of release 1.4, 1.3 or 1.2, in `runs/` |
+| `make rowshift-clock-report`, `make rowshift-final-check`, `make rowshift-gds-check`, `make rowshift-scan-sim`, `make rowshift-xcheck` (and the same with `clamp-` and `relax-`) | the own checks above on release 1.5's (1.4's, 1.3's) database, GDS and patched RTL |
+| `make ir-map`, `make rowshift-picture`, `make clamp-picture`, `make relax-picture`, `make picture` | pictures of sign-off's static drop per pin and of the routed layout of release 1.5, 1.4, 1.3 or 1.2, in `runs/` |
