@@ -184,6 +184,31 @@ rowshift: clamp
 rowshift-gds: rowshift
 	$(call run_stage,$(DESIGN)/11_rowshift.gds,$(ROWSHIFT_GDS_IN),python3 scripts/stream_gds.py $(DESIGN)/11_rowshift.def $(DESIGN)/11_rowshift.gds,11_rowshift_gds)
 
+# MACRO CLOCK GATING
+# Release 1.6 gates each macro clock pin by its access enable and takes out
+# the delay cells that no longer serve, on release 1.5's database.
+# eco/gate_cells.tcl lists the removed cells beside the database.
+GATING_IN := $(ECO_STAGE_IN) eco/cells.tcl eco/gate_cells.tcl $(DESIGN)/11_rowshift.odb $(DESIGN)/11_rowshift.def \
+  $(DESIGN)/11_rowshift.spef
+GATING_GDS_IN := scripts/stream_gds.py $(PLATFORM)/asap7.lyt $(DESIGN)/12_gating.def $(DESIGN)/12_gating.odb
+
+.PHONY: gating gating-gds
+gating: private FLOW_THREADS = $(ROUTE_THREADS)
+gating: rowshift
+	$(call run_stage,$(DESIGN)/12_gating.odb,$(GATING_IN),ECO_STAGE=12_gating ECO_START=11_rowshift \
+	  ECO_CELLS=gate_cells.tcl $(OPENROAD_STAGE) eco/stage.tcl,,$(call keeps_rules,12_gating))
+
+# The committed frozen table must list what the stage replaced and removed.
+GATING_LISTS := $(addprefix $(DESIGN)/12_gating.,leaf_drivers gates removed)
+
+.PHONY: gating-frozen
+gating-frozen: gating
+	python3 eco/gate_frozen.py $(GATING_LISTS) $(DESIGN)/12_gating.frozen.toml
+	diff -u signoff/det_slice_gating.frozen.toml $(DESIGN)/12_gating.frozen.toml
+
+gating-gds: gating
+	$(call run_stage,$(DESIGN)/12_gating.gds,$(GATING_GDS_IN),python3 scripts/stream_gds.py $(DESIGN)/12_gating.def $(DESIGN)/12_gating.gds,12_gating_gds)
+
 # CHECKS
 .PHONY: ci-flow early check bench mutants test
 # The flow's own reading of the SDC names every object that matches nothing.
@@ -217,7 +242,7 @@ mutants:
 # Every part runs, so that one failure does not hide the others.
 test:
 	@failed=""; \
-	for target in mutants ci-flow early check rowshift-bench rowshift-model-check; do \
+	for target in mutants ci-flow early check gating-bench gating-model-check; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make test failed:$$failed"; exit 1; fi
@@ -455,13 +480,68 @@ rowshift-picture: rowshift
 	klayout -zz -rd def_file=$(DESIGN)/11_rowshift.def -rd png=runs/det_slice_route.png \
 	  -rd platform=$(PLATFORM) -r scripts/layout_picture.py
 
-# The whole flow from a clean checkout to release 1.5's GDS, then its
-# sign-off and the project's own checks. make signoff SIGNOFF_FLAGS=--record
-# renews release 1.5's rows of runs/signoff.csv.
-signoff: rowshift-gds rowshift-copy rowshift-synth
+# Release 1.5's sign-off. make signoff-1.5 SIGNOFF_FLAGS=--record renews
+# its rows of runs/signoff.csv.
+.PHONY: signoff-1.5
+signoff-1.5: rowshift-gds rowshift-copy rowshift-synth
 	$(call release_checks,$(ROWSHIFT_CONFIG),build/signoff-rowshift-full,rowshift-clock-report \
 	  rowshift-final-check rowshift-gds-check rowshift-scan-sim rowshift-xcheck rowshift-views rowshift-reports \
 	  rowshift-own-mutants rowshift-model-check)
+
+# RELEASE 1.6
+# Macro clock gating and fewer delay cells on release 1.5's database. The
+# chains are release 1.5's, since the ECO adds no flop.
+GATING_VIEWS := build/gating-views
+
+.PHONY: gating-clock-report gating-final-check gating-gds-check gating-scan-sim gating-xcheck gating-views \
+  gating-reports gating-picture gating-hold-cells gating-leakage
+gating-clock-report: gating
+	CLOCK_REPORT_STAGE=12_gating $(OPENROAD_STAGE) scripts/clock_report.tcl 2>&1 \
+	  | tee $(LOGS)/clock_report_12_gating.log
+
+gating-final-check: gating
+	FLOORPLAN_CHECK_DB=$(DESIGN)/12_gating.odb FLOORPLAN_CHECK_CHAINS=$(ROWSHIFT_CHAINS) \
+	  $(OPENROAD_STAGE) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_12_gating.log
+
+gating-gds-check: gating-gds
+	python3 scripts/check_gds_layers.py $(DESIGN)/12_gating.gds 2>&1 | tee $(LOGS)/check_gds_layers_12_gating.log
+
+gating-scan-sim: gating
+	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=12_gating SCAN_CHAINS=$(ROWSHIFT_CHAINS)
+
+gating-xcheck: gating-copy
+	$(MAKE) --no-print-directory xcheck RTL="$(GATING_RTL)" XCHECK_DIR=$(VERIF)/xcheck-gating
+
+gating-views: gating-gds
+	$(call eco_views,12_gating,$(GATING_VIEWS),$(ROWSHIFT_CHAINS))
+
+gating-reports: gating
+	@mkdir -p $(LOGS)
+	rm -rf $(DESIGN)/reports-12_gating
+	for corner in slow fast; do \
+	  REPORTS_STAGE=12_gating REPORTS_CORNER=$$corner $(OPENROAD_STAGE) scripts/reports.tcl 2>&1 \
+	    | tee $(LOGS)/reports_12_gating_$$corner.log; \
+	done
+
+gating-hold-cells: gating
+	$(MAKE) --no-print-directory hold-cells STAGE=12_gating
+
+gating-leakage: gating
+	$(MAKE) --no-print-directory leakage STAGE=12_gating CORNER=TT
+	$(MAKE) --no-print-directory leakage STAGE=12_gating CORNER=SS
+
+# The picture of release 1.6.
+gating-picture: gating
+	klayout -zz -rd def_file=$(DESIGN)/12_gating.def -rd png=runs/det_slice_route.png \
+	  -rd platform=$(PLATFORM) -r scripts/layout_picture.py
+
+# The whole flow from a clean checkout to release 1.6's GDS, then its
+# sign-off and the project's own checks. make signoff SIGNOFF_FLAGS=--record
+# renews release 1.6's rows of runs/signoff.csv.
+signoff: gating-gds gating-frozen gating-copy gating-synth
+	$(call release_checks,$(GATING_CONFIG),build/signoff-gating-full,gating-clock-report \
+	  gating-final-check gating-gds-check gating-scan-sim gating-xcheck gating-views gating-reports \
+	  gating-hold-cells gating-leakage gating-own-mutants gating-model-check)
 
 # CLEAN
 .PHONY: clean
@@ -470,8 +550,11 @@ clean:
 	  build/signoff-full build/eco build/eco-views build/signoff-eco-bench build/signoff-eco-mutants build/signoff-eco-full \
 	  build/clamp build/clamp-views build/signoff-clamp-bench build/signoff-clamp-mutants build/signoff-clamp-full \
 	  build/rowshift build/rowshift-views build/signoff-rowshift-bench build/signoff-rowshift-mutants \
-	  build/signoff-rowshift-full build/clamp-own-mutants build/rowshift-own-mutants
+	  build/signoff-rowshift-full build/clamp-own-mutants build/rowshift-own-mutants \
+	  build/gating build/gating-views build/signoff-gating-bench build/signoff-gating-mutants \
+	  build/signoff-gating-full build/gating-own-mutants
 
 # VERIFICATION SCRIPTS
 -include tests/verif.mk
 -include eco/eco.mk
+-include scripts/measure.mk

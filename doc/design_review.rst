@@ -5,7 +5,10 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second set of cases was worked through
 the plan later. The changes of releases 1.3 (rows RX), 1.4 (rows RY) and
 1.5 (rows RZ) were each reviewed the same way, from the requirements, the section
-Fixed-point algorithm and the change's plan. Each row below is a failing case that held for the plan,
+Fixed-point algorithm and the change's plan. The macro clock gating of
+release 1.6 (rows RG) was reviewed from the requirements, the sections
+Memories, Clocks, resets and modes, Scan, Test structures and Clock tree,
+and the change's plan. Each row below is a failing case that held for the plan,
 with its severity, the fix in the specification, and the bench run,
 assertion or flow run that covers it. Bench runs are named by their
 ``+test`` plusarg (see ``testplan.rst``).
@@ -427,4 +430,99 @@ bit-exact model.
        needs storage that an ECO cannot add.
      - minor
      - Corrected in the plan.
+     - none needed
+   * - RG-1
+     - The two clock pins of a register file are gated apart. If one gate
+       took its clock a tree level up, the write clock would reach the
+       pin 24 to 34 ps before the read clock, and a read and a write of
+       one address in one cycle could return the new word or a mix,
+       which no timing arc of the views checks.
+     - moderate
+     - No gate moves up. Both gates of a register file are ICGx8DC on the
+       branch net that fed both leaf drivers, so the two pins keep the
+       matched arrivals of release 1.5, and the schedule never reads and
+       writes one address of a register file in one cycle
+       (``interface.rst``, Shared resources).
+     - arrival of each register file's ``wclk`` and ``rclk`` at SS and FF
+       in the run record *Macro clock gating: ECO*; ``make
+       gating-clock-report``
+   * - RG-2
+     - With ``test_mode`` on the gates' test enable, shift mode holds the
+       test enable at 1, and OpenSTA passes no edge through such a gate,
+       so the flow's own shift timing leaves the 19 macro clock pins and
+       their inputs untimed.
+     - moderate
+     - The specification gives the memory wrappers' gates ``test_mode``,
+       and the macro gates follow it. Sign-off times a gate held open, so
+       its shift timing covers the macro pins. The flow's shift repair
+       does not see them, as for the wrappers' other gates since release
+       1.0; the macro inputs are repaired in func, where the same paths
+       and arrivals hold.
+     - sign-off's ``slack`` in ``shift`` at SS and FF (``make signoff``)
+   * - RG-3
+     - In both test modes the gate enable is 0 and the test enable 1, so
+       a gate that never opens in function is not seen by any scan
+       pattern.
+     - low
+     - None in the design: ``test_mode`` masks every chip and write
+       enable, so the macro side is outside scan, as before. A gate that
+       never opens stops its macro and fails the bench bit-exactly; an
+       extra edge on an idle cycle is harmless to the data, since the
+       macro's pins are low.
+     - ``make gating-bench``, own mutants of ``make gating-own-mutants``
+   * - RG-4
+     - The plan's fallback of forming the enable elsewhere could gate an
+       access edge away, and the enable's setup leaves hundreds of
+       picoseconds.
+     - low
+     - The gate's enable is the net on the macro's own ``ce_in``,
+       ``wen_in`` or ``ren_in`` pin, found by the ECO script for each
+       gate. The estimate before the route gave at least 505 ps of setup
+       at SS and 95 ps of hold at FF at the enables.
+     - sign-off's ``equiv`` (gates proved as enables), run record
+       *Macro clock gating: ECO*
+   * - RG-5
+     - Clocking a gate one level up gains 23 to 25 ps of hold at the
+       macro inputs at FF but costs 32 to 35 ps of setup there and 23 to
+       25 ps of hold at the capture registers.
+     - moderate
+     - No gate moves up: removing the delay cells that release 1.5's
+       arrivals already made unneeded meets the hold-cell goal.
+     - ``make signoff`` (``slack``)
+   * - RG-6
+     - A gate on a tap net would add a stub of up to 50 um to a net
+       planned at 60 um and slow every sink under that tap.
+     - moderate
+     - No gate moves up, and the tree's nets above the branches keep
+       their loads.
+     - ``make gating-clock-report``
+   * - RG-7
+     - The plan's figures did not show how 1,479 cells could go, since
+       the gates alone keep the arrivals and the margin cannot fall
+       below the difference between the flow and sign-off.
+     - moderate
+     - The measurement found chains with far more slack than their
+       delay (a channel bank's address bit at 49.9 ps at FF behind two
+       HB4xp67 of 36 ps each). The ECO takes out a cell only where the
+       worst path through it keeps the 10 ps margin in func and shift,
+       and repairs hold again at the same margin.
+     - ``make gating-hold-cells``, sign-off's ``slack`` at FF
+   * - RG-8
+     - The plan's power figures do not add up, 2.7 mW a pin counts both
+       clock edges, the specification's 54 mW for the macros does not
+       fall with gating, and the workload reaches only channel banks 0
+       and 2, so its saving is that of a half-loaded slice.
+     - low
+     - The run record gives each macro's access rate, view power and
+       saving, and the estimate for a slice that uses all four banks.
+     - run record *Macro clock gating: measurements*, sign-off's
+       ``power``
+   * - RG-9
+     - The budget table of the clock tree pairs each level's cell with the
+       wire ahead of it and gives measured figures for the last three
+       levels, so its rows sum to 308 ps while its total, 316 ps, is the
+       script's with the budgets. The wire from the pin to the farthest
+       tap along the tree is 464 um, against about 430 um of distance.
+     - minor
+     - The total row says which sum it is.
      - none needed

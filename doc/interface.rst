@@ -437,10 +437,10 @@ Shared resources
      - a set's Gram work starts only after its last row is stored, and ingress writes only into a free pair, so no bank is read and written in one cycle. A set discarded by rule 4 frees its pair at once, while Gram work on it may still run. Should a write and a read then meet on one bank, the write is kept and the read returns that bank's previous row, and the core starts Gram work for the pair afresh at the next ``set_stored``
    * - sample buffer (1R1W)
      - ingress writes of group g+2, MF reads of group g+1
-     - the halves are swapped at a group boundary only, so the same address is never read and written in one cycle
+     - the halves are swapped at a group boundary only, so the same address is never read and written in one cycle. From release 1.6 the two ports are clocked by gates of their own on one branch net, with the arrivals of release 1.5
    * - MF buffer (1R1W)
      - MF writes of group g+1, projection loads of group g
-     - loads of group g finish in the first 32 cycles of its period, before the first write of group g+1
+     - loads of group g finish in the first 32 cycles of its period, before the first write of group g+1. From release 1.6 the two ports are clocked by gates of their own on one branch net, with the arrivals of release 1.5
    * - Gram banks
      - Gram writes of the next set, projection reads of the set in use
      - sets live in different halves, so the order is free. A row is written within 16 cycles after its chunk, and a period, which starts at the end of a chunk, reads rows only from its cycle 30 on, so a write and a read never fall in one cycle

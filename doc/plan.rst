@@ -565,6 +565,102 @@ used. All macros read in one cycle, and a single-port read during a write
 returns the old word. ``test_mode`` holds every chip enable and write
 enable low.
 
+Macro clock gates (release 1.6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 gives every macro clock pin a clock gate of its own, behind
+its wrapper, enabled in the cycle before the edge at which the macro is
+accessed. Up to release 1.5 every macro clock pin toggled in every cycle.
+The RTL is ``eco/macro_gating.patch``, applied after
+``eco/row_shift.patch`` to a copy under ``build/gating``. The function,
+the schedule and the LLRs are release 1.5's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - pin
+     - gate
+     - enable
+   * - channel banks, Gram rows, pair words (15 single-port)
+     - ``clk``
+     - ``u_cg_macro``
+     - ``macro_ce``
+   * - sample buffer, MF buffer (two 1R1W)
+     - ``wclk``
+     - ``u_cg_wclk``
+     - ``macro_we``
+   * -
+     - ``rclk``
+     - ``u_cg_rclk``
+     - ``macro_re``
+
+Each gate is a ``det_cg`` on ``core_clk`` with ``test_mode`` on its test
+enable, like the other gates of the memory wrappers, and its enable is the
+same net as the enable pin that it clocks. ``macro_ce`` (``ce_q &
+~test_mode``), ``macro_we`` and ``macro_re`` come from registers and are
+stable for the whole cycle before the access. The gate's latch takes the
+enable while ``core_clk`` is low, so the gate passes exactly the rising
+edges at which the macro finds its enable high. Between accesses the macro
+sees no edge and holds its read output, and the read capture registers
+beside it load only in the cycle after a read, as before. A single-port
+macro still returns the old word when it reads during a write, since both
+happen at its one edge. The two ports of a register file have gates of
+their own, on the branch net that fed both of their leaf drivers.
+
+The request registers (``ce_q``, ``we_q``, ``re_q``) have no reset. A
+gate therefore passes an edge during a core reset only to complete a
+request made before the reset took effect. In the testbench runs such
+edges fell only on the first two edges at which the reset acts. From then
+on every gate stays closed until the first request after the reset, so no
+gate passes an edge in the first cycle after a core reset. At power-up the
+request registers, and with them the gates' latches, are unknown until
+the first core reset has acted. In the four-state simulation a gated
+macro clock is unknown at most at edges 1 to 4 (the reset acts from edge
+3), as the macros' enable pins were in release 1.5, and no port output is
+unknown.
+
+In ``shift`` mode ``test_mode`` opens every macro gate through its test
+enable and holds ``macro_ce``, ``macro_we`` and ``macro_re`` low, so the
+macros are clocked at the shift clock but never accessed. The gates hold
+no flop and join no chain.
+
+Release 1.6 adds the gates by an ECO on release 1.5's routed database.
+Each macro clock pin had a BUFx16f leaf driver of its own beside the pin
+(`Clock tree`_), and an ICGx8DC takes its place on the same branch net. At
+these loads the gate is within 1.5 ps of the buffer (28.4 against 27.0 ps at
+SS, 16.1 against 17.3 ps at FF), so the pins keep
+their arrivals and no gate takes its clock higher in the tree. The ECO
+then takes out the delay cells whose worst hold path keeps the margin
+without them, since release 1.5's hold repair after the route worked with
+15 ps of margin and left many paths far above it, and repairs hold again
+at the same margin.
+
+The margin is 10 ps at FF. On release 1.5 the flow's extraction and
+sign-off's agree within 0.01 ps at the macro inputs and 2.7 ps elsewhere
+(paths from and to ports, whose mean clock arrival each tool computes
+itself). The rest covers the new wires of the nets that a removed cell
+joins, which the stage can only estimate: after release 1.2's ECO an
+endpoint estimated at 5 ps came out at -3.6 ps.
+
+The rules and goals of release 1.6 were set from the measurements of
+release 1.5 (run record *Macro clocks and hold cells of release 1.5:
+measurements*), and the cell counts from the ECO's cell stage, before its
+route:
+
+- At most 5,000 hold cells in the final database (DR-10), counted by
+  ``make gating-hold-cells``.
+- Power with the workload at TT of at most 101.6 mW, the estimate of
+  101.52 mW from each macro's access rate and the views' 1.345 pJ per
+  clock edge, against 146.5 mW in release 1.5.
+- At most 200 cells added, 2,750 removed and 20 resized, and at most
+  4,500 nets rerouted.
+- Every locked limit holds, with setup at SS and hold at FF of 0 ps or
+  more in ``func`` and ``shift``, insertion within 350 ps and skew within
+  80 ps over every ``core_clk`` sink (flops and macro pins) at SS and FF in
+  ``make gating-clock-report``, static drop within 3%, SLVT within 28% of
+  cells and chains within 5%.
+
 Clocks, resets and modes
 ------------------------
 
@@ -1204,7 +1300,8 @@ The 19 macro clock pins are taken off the clock before the tree is laid
 out, because the tree builder would give them a tree of their own, clocked
 well ahead of the flops. Each gets a BUFx16f beside its pin (the pin alone
 is 25 fF), which hangs on a branch like a clock gate, so that the pin is on
-the leaf level.
+the leaf level. Release 1.6 replaces each of these buffers by an ICGx8DC
+at its place (`Macro clock gates (release 1.6)`_).
 
 Budget
 ^^^^^^
@@ -1292,7 +1389,7 @@ each add their own cells. With 96 nm spacing the levels come to:
    * - total on the tree stage
      -
      -
-     - 316 ps
+     - 316 ps with the budgets of the last three levels (308 ps as measured)
      - 320 ps
    * - detailed routing
      -

@@ -223,3 +223,39 @@ rowshift-model-check: rowshift-copy
 	$(call model_check,$(ROWSHIFT_DIR)/model/check_model.py,$(ROWSHIFT_LOGS)/check_model.log,detection_gain_db weak_user_db contraction,$(MODEL_WEAK_USER) $(MODEL_RELAX_ARITHMETIC) $(MODEL_SINGULAR),detection_gain_db=$(DETECTION_GAIN_GOAL_DB),contraction=$(CONTRACTION_GOAL))
 
 -include eco/row_mutants.mk
+
+# MACRO CLOCK GATING (RELEASE 1.6)
+# The fourth patch applies after the first three, to a copy of its own. The
+# bench is release 1.5's, which reads its cases from release 1.5's copy, so
+# the runs of the bench need that copy too.
+GATING_DIR := build/gating
+GATING_LOGS := $(GATING_DIR)/logs
+GATING_PATCHES := $(ROWSHIFT_PATCHES) eco/macro_gating.patch
+GATING_CONFIG := signoff/det_slice_gating.toml
+
+.PHONY: gating-copy gating-synth gating-bench gating-mutants gating-model-check
+
+gating-copy:
+	$(call eco_copy,$(GATING_DIR),$(GATING_PATCHES))
+
+GATING_RTL = $(addprefix $(GATING_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(GATING_DIR)/design.json"))["files"]))'))
+GATING_SYNTH_IN = $(GATING_DIR)/flow/synth.tcl $(GATING_RTL) $(GATING_DIR)/design.json $(PLATFORM)/asap7_tech_m7.lef.hash
+
+gating-synth: LOGS = $(GATING_LOGS)
+gating-synth: platform gating-copy
+	@mkdir -p $(GATING_DIR)/build
+	ln -sfn ../../platform $(GATING_DIR)/build/platform
+	$(call run_stage,$(GATING_DIR)/build/det_slice/1_synth.v,$(GATING_SYNTH_IN),$(YOSYS) -c $(GATING_DIR)/flow/synth.tcl,gating_synth)
+
+gating-bench: gating-copy rowshift-copy
+	$(SIGNOFF) run $(GATING_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-gating-bench
+
+gating-mutants: gating-copy rowshift-copy
+	$(SIGNOFF) run $(GATING_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage \
+	  --out build/signoff-gating-mutants
+
+# The algorithm is release 1.5's, so the check and its listed rows are too.
+gating-model-check: gating-copy
+	$(call model_check,$(GATING_DIR)/model/check_model.py,$(GATING_LOGS)/check_model.log,detection_gain_db weak_user_db contraction,$(MODEL_WEAK_USER) $(MODEL_RELAX_ARITHMETIC) $(MODEL_SINGULAR),detection_gain_db=$(DETECTION_GAIN_GOAL_DB),contraction=$(CONTRACTION_GOAL))
+
+-include eco/gating_mutants.mk
