@@ -187,27 +187,37 @@ rowshift-gds: rowshift
 # MACRO CLOCK GATING
 # Release 1.6 gates each macro clock pin by its access enable and takes out
 # the delay cells that no longer serve, on release 1.5's database.
-# eco/gate_cells.tcl lists the removed cells beside the database.
+# eco/gate_cells.tcl lists the removed cells beside the database. A second
+# stage on the routed result gives the few inputs that the route left short
+# of hold a delay cell each (eco/gate_hold.tcl).
 GATING_IN := $(ECO_STAGE_IN) eco/cells.tcl eco/gate_cells.tcl $(DESIGN)/11_rowshift.odb $(DESIGN)/11_rowshift.def \
   $(DESIGN)/11_rowshift.spef
-GATING_GDS_IN := scripts/stream_gds.py $(PLATFORM)/asap7.lyt $(DESIGN)/12_gating.def $(DESIGN)/12_gating.odb
+GATING_HOLD_IN := $(ECO_STAGE_IN) eco/cells.tcl eco/gate_hold.tcl $(DESIGN)/12_gating.odb $(DESIGN)/12_gating.def \
+  $(DESIGN)/12_gating.spef
+GATING_FINAL := 13_gating_hold
+GATING_GDS_IN := scripts/stream_gds.py $(PLATFORM)/asap7.lyt $(DESIGN)/$(GATING_FINAL).def $(DESIGN)/$(GATING_FINAL).odb
 
-.PHONY: gating gating-gds
+.PHONY: gating gating-hold gating-gds
 gating: private FLOW_THREADS = $(ROUTE_THREADS)
 gating: rowshift
 	$(call run_stage,$(DESIGN)/12_gating.odb,$(GATING_IN),ECO_STAGE=12_gating ECO_START=11_rowshift \
 	  ECO_CELLS=gate_cells.tcl $(OPENROAD_STAGE) eco/stage.tcl,,$(call keeps_rules,12_gating))
+
+gating-hold: private FLOW_THREADS = $(ROUTE_THREADS)
+gating-hold: gating
+	$(call run_stage,$(DESIGN)/13_gating_hold.odb,$(GATING_HOLD_IN),ECO_STAGE=13_gating_hold ECO_START=12_gating \
+	  ECO_CELLS=gate_hold.tcl $(OPENROAD_STAGE) eco/stage.tcl,,$(call keeps_rules,13_gating_hold))
 
 # The committed frozen table must list what the stage replaced and removed.
 GATING_LISTS := $(addprefix $(DESIGN)/12_gating.,leaf_drivers gates removed)
 
 .PHONY: gating-frozen
 gating-frozen: gating
-	python3 eco/gate_frozen.py $(GATING_LISTS) $(DESIGN)/12_gating.frozen.toml
+	python3 eco/gate_frozen.py $(DESIGN)/11_rowshift.def $(GATING_LISTS) $(DESIGN)/12_gating.frozen.toml
 	diff -u signoff/det_slice_gating.frozen.toml $(DESIGN)/12_gating.frozen.toml
 
-gating-gds: gating
-	$(call run_stage,$(DESIGN)/12_gating.gds,$(GATING_GDS_IN),python3 scripts/stream_gds.py $(DESIGN)/12_gating.def $(DESIGN)/12_gating.gds,12_gating_gds)
+gating-gds: gating-hold
+	$(call run_stage,$(DESIGN)/$(GATING_FINAL).gds,$(GATING_GDS_IN),python3 scripts/stream_gds.py $(DESIGN)/$(GATING_FINAL).def $(DESIGN)/$(GATING_FINAL).gds,$(GATING_FINAL)_gds)
 
 # CHECKS
 .PHONY: ci-flow early check bench mutants test
@@ -495,44 +505,44 @@ GATING_VIEWS := build/gating-views
 
 .PHONY: gating-clock-report gating-final-check gating-gds-check gating-scan-sim gating-xcheck gating-views \
   gating-reports gating-picture gating-hold-cells gating-leakage
-gating-clock-report: gating
-	CLOCK_REPORT_STAGE=12_gating $(OPENROAD_STAGE) scripts/clock_report.tcl 2>&1 \
-	  | tee $(LOGS)/clock_report_12_gating.log
+gating-clock-report: gating-hold
+	CLOCK_REPORT_STAGE=$(GATING_FINAL) $(OPENROAD_STAGE) scripts/clock_report.tcl 2>&1 \
+	  | tee $(LOGS)/clock_report_$(GATING_FINAL).log
 
-gating-final-check: gating
-	FLOORPLAN_CHECK_DB=$(DESIGN)/12_gating.odb FLOORPLAN_CHECK_CHAINS=$(ROWSHIFT_CHAINS) \
-	  $(OPENROAD_STAGE) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_12_gating.log
+gating-final-check: gating-hold
+	FLOORPLAN_CHECK_DB=$(DESIGN)/$(GATING_FINAL).odb FLOORPLAN_CHECK_CHAINS=$(ROWSHIFT_CHAINS) \
+	  $(OPENROAD_STAGE) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_$(GATING_FINAL).log
 
 gating-gds-check: gating-gds
-	python3 scripts/check_gds_layers.py $(DESIGN)/12_gating.gds 2>&1 | tee $(LOGS)/check_gds_layers_12_gating.log
+	python3 scripts/check_gds_layers.py $(DESIGN)/$(GATING_FINAL).gds 2>&1 | tee $(LOGS)/check_gds_layers_$(GATING_FINAL).log
 
-gating-scan-sim: gating
-	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=12_gating SCAN_CHAINS=$(ROWSHIFT_CHAINS)
+gating-scan-sim: gating-hold
+	$(MAKE) --no-print-directory scan-sim SCAN_STAGE=$(GATING_FINAL) SCAN_CHAINS=$(ROWSHIFT_CHAINS)
 
 gating-xcheck: gating-copy
 	$(MAKE) --no-print-directory xcheck RTL="$(GATING_RTL)" XCHECK_DIR=$(VERIF)/xcheck-gating
 
 gating-views: gating-gds
-	$(call eco_views,12_gating,$(GATING_VIEWS),$(ROWSHIFT_CHAINS))
+	$(call eco_views,$(GATING_FINAL),$(GATING_VIEWS),$(ROWSHIFT_CHAINS))
 
-gating-reports: gating
+gating-reports: gating-hold
 	@mkdir -p $(LOGS)
-	rm -rf $(DESIGN)/reports-12_gating
+	rm -rf $(DESIGN)/reports-$(GATING_FINAL)
 	for corner in slow fast; do \
-	  REPORTS_STAGE=12_gating REPORTS_CORNER=$$corner $(OPENROAD_STAGE) scripts/reports.tcl 2>&1 \
-	    | tee $(LOGS)/reports_12_gating_$$corner.log; \
+	  REPORTS_STAGE=$(GATING_FINAL) REPORTS_CORNER=$$corner $(OPENROAD_STAGE) scripts/reports.tcl 2>&1 \
+	    | tee $(LOGS)/reports_$(GATING_FINAL)_$$corner.log; \
 	done
 
-gating-hold-cells: gating
-	$(MAKE) --no-print-directory hold-cells STAGE=12_gating
+gating-hold-cells: gating-hold
+	$(MAKE) --no-print-directory hold-cells STAGE=$(GATING_FINAL)
 
-gating-leakage: gating
-	$(MAKE) --no-print-directory leakage STAGE=12_gating CORNER=TT
-	$(MAKE) --no-print-directory leakage STAGE=12_gating CORNER=SS
+gating-leakage: gating-hold
+	$(MAKE) --no-print-directory leakage STAGE=$(GATING_FINAL) CORNER=TT
+	$(MAKE) --no-print-directory leakage STAGE=$(GATING_FINAL) CORNER=SS
 
 # The picture of release 1.6.
-gating-picture: gating
-	klayout -zz -rd def_file=$(DESIGN)/12_gating.def -rd png=runs/det_slice_route.png \
+gating-picture: gating-hold
+	klayout -zz -rd def_file=$(DESIGN)/$(GATING_FINAL).def -rd png=runs/det_slice_route.png \
 	  -rd platform=$(PLATFORM) -r scripts/layout_picture.py
 
 # The whole flow from a clean checkout to release 1.6's GDS, then its
@@ -541,7 +551,7 @@ gating-picture: gating
 signoff: gating-gds gating-frozen gating-copy gating-synth
 	$(call release_checks,$(GATING_CONFIG),build/signoff-gating-full,gating-clock-report \
 	  gating-final-check gating-gds-check gating-scan-sim gating-xcheck gating-views gating-reports \
-	  gating-hold-cells gating-leakage gating-own-mutants gating-model-check)
+	  gating-hold-cells gating-leakage gating-gate-check gating-own-mutants gating-model-check)
 
 # CLEAN
 .PHONY: clean

@@ -115,9 +115,11 @@ assertion or flow run that covers it. Bench runs are named by their
        1.2 has 3,291 after the tree and 6,479 cells of 661.4 um2 in the
        final database (release 1.1: 3,647 and 6,581), above the budget,
        since the ECO's hold repair with 15 ps of margin after the route adds
-       about 2,950, mostly in front of macro inputs whose hold does not
-       depend on the flops' skew (run record *Release 1.2*, and
-       ``runs/runs.csv``)
+       2,986, of which 2,061 are in front of scan inputs and 709 in front of
+       macro inputs (run record *Macro clocks and hold cells of release
+       1.5: measurements*). Release 1.6 takes out 2,698 delay cells whose
+       paths keep 10 ps without them and adds 156, HOLD_FINAL in all
+       (run record *Macro clock gating: ECO*, ``make gating-hold-cells``)
    * - DR-11
      - Straps at a 10 um pitch drop 19 to 24 mV against 21 mV, and wider
        straps exceed a quarter of M6 and M7.

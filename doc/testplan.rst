@@ -347,6 +347,45 @@ A listed pair that contracts fails the check, so the list cannot go stale.
 each row without its guard) and ``--break=clamp`` (release 1.3's clamp)
 each make it fail.
 
+Release 1.6
+-----------
+
+The macro clock gates are tested on a copy with all four patches
+(``eco/macro_gating.patch`` last) under ``build/gating``. The bench and the
+committed cases are release 1.5's and do not change: ``make gating-bench``
+passes all 12 runs, and ``make gating-mutants`` gives 99.7% of lines,
+98.7% of branches and 30 of 30 and 20 of 20 mutants. Since the bench
+compares every LLR beat with the model's files, which release 1.6 does not
+change, a passing run is bit-exact to release 1.5. A scratch run of both
+copies under Verilator, logging every LLR transfer and every change of an
+output port with its cycle, gave identical logs on all 12 runs.
+
+The bench cannot see how a macro is clocked in a cycle where it is idle,
+so the changed logic has a check of its structure too
+(``scripts/check_macro_gates.py``, ``make gating-gate-check``). It
+elaborates each memory wrapper and checks that every macro clock pin is
+driven by exactly one ``det_cg`` whose enable is the macro's own
+``macro_ce``, ``macro_we`` or ``macro_re``, whose test enable is
+``test_mode`` and whose output drives only that pin. It fails on release
+1.5's copy, which has no gates, and on hand-broken copies.
+
+The own mutants (``make gating-own-mutants``, ``eco/gating_mutants.toml``)
+run the bench first and the structural check on each mutant that the bench
+lets through. All 18 are caught, 10 by the bench and 8 by the structure.
+Three of the 8 gate on ``ce_q``, ``we_q`` or ``re_q`` in place of the
+masked enable, which with ``test_mode`` on the test enable gives the same
+clock in every mode, so only the structure tells them apart. The other
+five tie the test enable low or leave a macro on the free clock or one
+gate on both ports, which changes the clock only in cycles where the
+macro's enables are low.
+
+The model check (``make gating-model-check``) is release 1.5's and gives
+the same figures and listed misses. The four-state run passes with
+release 1.5's figures. A scratch probe on the 19 gated clocks found them
+unknown at most at the first four edges after power-up, before the core
+reset acts, as the macros' enable pins were in release 1.5, and never
+unknown around a core reset in mid-traffic.
+
 Open points
 -----------
 

@@ -10,8 +10,8 @@ design = "build/gating/signoff.json"
 
 [files]
 synth = "build/gating/build/det_slice/1_synth.v"
-odb = "build/det_slice/12_gating.odb"
-gds = "build/det_slice/12_gating.gds"
+odb = "build/det_slice/13_gating_hold.odb"
+gds = "build/det_slice/13_gating_hold.gds"
 
 # GOALS
 # The estimate from release 1.5's sign-off run and the views' clock energy
