@@ -295,7 +295,7 @@ clamp-picture: clamp
 # IR MAPS
 # Sign-off's static drop per supply pin as a picture for runs/: make ir-map
 # after make signoff. VDD is 0.7 V at the typical corner that sign-off uses.
-IR_DIR ?= build/signoff-rowshift-full/ir
+IR_DIR ?= build/signoff-gating-full/ir
 SUPPLY_VOLTS ?= 0.7
 
 .PHONY: ir-map
@@ -389,11 +389,13 @@ relax-views: relax-gds
 # Every part runs, so that one failure does not hide the others. A target
 # that make cannot find counts as failed. $(1) sign-off configuration,
 # $(2) sign-off folder, $(3) own checks
+# A dry run of a target whose recipe calls make runs that recipe, so each
+# target is looked up in make's database instead.
 define release_checks
 	@failed=""; \
 	$(SIGNOFF) run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(2) || failed="$$failed signoff"; \
 	for target in $(3); do \
-	  if $(MAKE) --no-print-directory -n $$target > /dev/null 2>&1; then \
+	  if $(MAKE) --no-print-directory -pq no-such-target 2>/dev/null | grep -q "^$$target:"; then \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	  else \
 	    echo "make $@: no target $$target"; failed="$$failed $$target"; \

@@ -118,7 +118,8 @@ assertion or flow run that covers it. Bench runs are named by their
        2,986, of which 2,061 are in front of scan inputs and 709 in front of
        macro inputs (run record *Macro clocks and hold cells of release
        1.5: measurements*). Release 1.6 takes out 2,698 delay cells whose
-       paths keep 10 ps without them and adds 156, HOLD_FINAL in all
+       paths keep 10 ps without them and adds 156, 3,937 cells of 401.8 um2 in all,
+       within the budget
        (run record *Macro clock gating: ECO*, ``make gating-hold-cells``)
    * - DR-11
      - Straps at a 10 um pitch drop 19 to 24 mV against 21 mV, and wider

@@ -8,9 +8,10 @@ list, stream formats and registers of ``interface.rst``. Figures marked as
 estimates rest on the typical-only views of the SRAM macros.
 
 Releases 1.2 to 1.5 are signed off, and release 1.5 is the one to
-integrate. Every figure below that comes from a run names it, and
+integrate. Release 1.6 passes every sign-off check but misses its own goal
+on rerouted nets, and its release run has not run. Every figure below that comes from a run names it, and
 `Figures of release 1.3`_ collects the measured ones in one place, with
-the few that releases 1.4 and 1.5 change. The open items are
+the few that releases 1.4 to 1.6 change. The open items are
 listed in `Open items`_.
 
 Outline and pins
@@ -597,7 +598,21 @@ is the LLR interface. The clock tree is too, apart from release 1.5's 12
 new sinks on one leaf, and clock insertion, skew and slew are unchanged.
 For release 1.5 the figures above hold with these exceptions: cell area
 16,205 um2, power 146.5 mW, 15,684 registers, and chain 5 of 978 flops
-(Scan). Release 1.5 is the release to integrate. Its model check lists
+(Scan).
+
+Release 1.6 (commit ``142a3f0``, ``runs/release-1.6.rst``) gates each
+macro clock pin by its access enable, with an ICGx8DC in place of the
+BUFx16f leaf driver, and takes out 2,698 delay cells (``make
+gating-views``). Ports, pins, pin order, outline, the LLR interface and the
+chains are release 1.5's. Its figures differ from release 1.5's here:
+power with the workload 101.5 mW, of which the macros take about 62.7 mW;
+clock insertion 333.6 ps and skew 53.4 ps at SS; 3,937 hold cells; setup
++1.1 ps at SS and hold +1.4 ps at FF, static drop 1.34%. The power figure rests on a
+workload that uses channel banks 0 and 2 only. A slice that uses all four
+banks saves less, by the access rate of the other two banks: if they were
+used like banks 0 and 2, about 3.6 mW more (an estimate from the views'
+1.345 pJ per clock edge). Release 1.5 stays the release to integrate
+until release 1.6 is signed off. Its model check lists
 six pairs of the case ``singular`` that do not contract: near-singular
 pairs of review row RY-2 and two weak users beside a correlated partner
 that its row guard lets through, which contracted in release 1.4.

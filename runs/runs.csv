@@ -49,3 +49,6 @@ rowshift-3,96192,11_rowshift cells,0.2 (7.6 at s_hold; estimate),not recorded,7.
 rowshift-4,96192,11_rowshift,0.2,0.0,7.2,0,0 markers,not recorded,6479,661.4,row-shift-eco.rst
 release-1.4,95908,10_clamp,0.215,0.0,7.18,0,0 markers,16184,6479,661.4,release-1.4.rst
 release-1.5,96175,11_rowshift,0.215,0.0,7.18,0,0 markers,16205,6479,661.4,release-1.5.rst
+gating-1,96128,12_gating,0.3,0.0,-4.2,0,0 markers,not recorded,3929,not recorded,gating-eco.rst
+gating-hold-1,96128,13_gating_hold,1.1,0.0,1.4,0,0 markers,not recorded,3937,401.8,gating-eco.rst
+release-1.6,96128,13_gating_hold,1.07,0.0,1.39,0,0 markers,15952,3937,401.8,release-1.6.rst

@@ -31,6 +31,22 @@ det_slice_eco,setup_slack_ns,0.000215
 det_slice_eco,synth_cells,96267
 det_slice_eco,timed_endpoints,68629
 det_slice_eco,wire_length_um,882809
+det_slice_gating,bench_lanes,8
+det_slice_gating,bench_subcarrier_cycles,70
+det_slice_gating,cell_area_um2,15952.1
+det_slice_gating,core_area_um2,49888.7
+det_slice_gating,die_area_um2,50041.5
+det_slice_gating,excepted_endpoints,472
+det_slice_gating,exceptions,16
+det_slice_gating,hold_slack_ns,0.001385
+det_slice_gating,lane_cycles,560
+det_slice_gating,max_delays_ns,1
+det_slice_gating,period_ns,1
+det_slice_gating,power_mw,101.49
+det_slice_gating,setup_slack_ns,0.00107
+det_slice_gating,synth_cells,96128
+det_slice_gating,timed_endpoints,66063
+det_slice_gating,wire_length_um,882541
 det_slice_rowshift,bench_lanes,8
 det_slice_rowshift,bench_subcarrier_cycles,70
 det_slice_rowshift,cell_area_um2,16204.6
