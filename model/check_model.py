@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import argparse
+import contextlib
 import math
 import sys
+from fractions import Fraction
 from pathlib import Path
 
 import numpy as np
@@ -20,12 +22,50 @@ ARITHMETIC_SQNR_DB = 40.0
 WEAK_SQNR_DB = 30.0
 WEAK_USER = 5
 
-# The full-scale case forces rails into H and y independently, so its
-# estimates lie far outside the constellation and only its bits are checked.
-NOT_CHANNEL_MODEL = {"fullscale"}
+# The full-scale case forces rails into H and y independently, the
+# small-determinant case gives six users a channel of a few LSBs, and the
+# branch and singular cases' pairs take a scaled step that three sweeps do
+# not finish, so their estimates lie far from ZF and only their bits are
+# checked.
+NOT_CHANNEL_MODEL = {"fullscale", "smalldet", "branch", "singular"}
+
+# Pairs of the singular case that reach a contraction of 1 or more with the
+# guarded part shift for each row, as (bundle, pair): their cause. They fail
+# and are kept out of FIGURE contraction. The RY-2 pairs have a weak
+# eigenvalue of P G at or below 0, which no scaling of P lifts. The other
+# three have a raw det that rests on a coarse S(j,i) or S(i,j), so that a
+# full step overshoots (guard residue) or the weak step does not move (RZ-1).
+SINGULAR_MISSES = {
+    (2, 0): "RY-2 correlated, free sh -4",
+    (2, 2): "RY-2 raw det below 0",
+    (3, 3): "RY-2 correlated, free sh -6",
+    (4, 1): "guard residue, raw det 2364",
+    (4, 2): "guard residue, raw det 2051",
+    (5, 0): "RZ-1 near-singular, raw det 45, as in release 1.4",
+}
+
+
+def relaxation():
+    return model.RELAX_NUM / (1 << model.RELAX_SHIFT)
+
+
+def relaxation_text():
+    return str(Fraction(model.RELAX_NUM, 1 << model.RELAX_SHIFT))
+
+
+@contextlib.contextmanager
+def unrelaxed():
+    """The release 1.2 pair step, w = 1."""
+    saved = model.RELAX_NUM, model.RELAX_SHIFT
+    model.RELAX_NUM, model.RELAX_SHIFT = 1, 0
+    try:
+        yield
+    finally:
+        model.RELAX_NUM, model.RELAX_SHIFT = saved
 
 
 def projection_float(gram, z):
+    weight = relaxation()
     x = np.zeros_like(z)
     r = z.copy()
     for _ in range(model.SWEEPS):
@@ -33,7 +73,7 @@ def projection_float(gram, z):
             pair = [k for k in (2 * q, 2 * q + 1) if gram[k, k] != 0]
             if not pair:
                 continue
-            delta = np.linalg.solve(gram[np.ix_(pair, pair)], r[pair])
+            delta = weight * np.linalg.solve(gram[np.ix_(pair, pair)], r[pair])
             x[pair] += delta
             r -= gram[:, pair] @ delta
     return x
@@ -124,8 +164,40 @@ def measure(name, case):
     }
 
 
+def worst_user(values, leave_out=()):
+    finite = [(value, k) for k, value in enumerate(values)
+              if k not in leave_out and not math.isnan(value)]
+    return min(finite)
+
+
 def row(label, values, form):
     return f"  {label:22s}" + "".join(form.format(value) for value in values)
+
+
+def contraction(gram, i, j, pair):
+    """max|eig(I - P G 2^-(sh+16))| over the pair's users that pass 2 can move."""
+    # Pass 2 rounds a diagonal of 1 to 0, so such a user's residual never
+    # moves, whatever P is.
+    users = [k for k in (i, j) if gram[k][k][0] >= 2]
+    if not users:
+        return None
+    p = np.array([[pair["ii"], complex(*pair["ij"])], [complex(*pair["ji"]), pair["jj"]]])
+    g = np.array([[complex(*model.conj(gram[m][k])) for m in (i, j)] for k in (i, j)])
+    keep = [(i, j).index(k) for k in users]
+    step = (p @ g)[np.ix_(keep, keep)] / 2.0 ** (pair["sh"] + 16)
+    return float(np.max(np.abs(np.linalg.eigvals(np.eye(len(keep)) - step))))
+
+
+def pair_steps(case):
+    """Set, bundle, pair, free sh, contraction and erasure of every pair with a user."""
+    found = []
+    for index, channel_set in enumerate(case["sets"]):
+        for bundle, setup in enumerate(model.set_setup(channel_set)):
+            for q, pair in enumerate(setup["pairs"]):
+                value = contraction(setup["S"], 2 * q, 2 * q + 1, pair)
+                if value is not None:
+                    found.append((index, bundle, q, pair["free_sh"], value, pair["erased"]))
+    return found
 
 
 def check_saturation():
@@ -156,7 +228,34 @@ def check_files(name, case, folder):
 
 
 def perturb(stage):
-    if stage == "ingress":
+    if stage == "clamp":
+        per_row = model.pass_shift
+
+        def released(n, largest, row_largest):
+            rows, sh, free_sh = per_row(n, largest, row_largest)
+            return ((n - 1, n - 1) if free_sh < 0 else rows), sh, free_sh
+
+        model.pass_shift = released
+    elif stage == "rows":
+        per_row = model.pass_shift
+
+        def scaled(n, largest, row_largest):
+            rows, sh, free_sh = per_row(n, largest, row_largest)
+            s = max(model.bitlen(largest) - 11, 0)
+            return ((s, s) if free_sh < 0 else rows), sh, free_sh
+
+        model.pass_shift = scaled
+    elif stage == "guard":
+        guarded = model.pass_shift
+
+        def ungated(n, largest, row_largest):
+            rows, sh, free_sh = guarded(n, largest, row_largest)
+            if free_sh < 0:
+                rows = tuple(max(model.bitlen(value) - 11, n - 1) for value in row_largest)
+            return rows, sh, free_sh
+
+        model.pass_shift = ungated
+    elif stage == "ingress":
         model.ingress = lambda value: value
     elif stage == "step":
         model.STEP_BITS = 16
@@ -172,7 +271,7 @@ def main(argv):
     parser.add_argument("--cases", default=str(model.CASES),
                         help="folder of the committed case files")
     parser.add_argument("--break", dest="broken",
-                        choices=["ingress", "step", "sweeps", "zf"],
+                        choices=["ingress", "step", "sweeps", "zf", "clamp", "rows", "guard"],
                         help="perturb one stage to see the checks fail")
     args = parser.parse_args(argv)
     if args.broken:
@@ -180,6 +279,7 @@ def main(argv):
         print(f"stage '{args.broken}' perturbed")
 
     failures = []
+    gains = {}
     cases = {name: builder() for name, builder in gen_cases.CASE_BUILDERS.items()}
 
     # CASE FILES
@@ -209,6 +309,17 @@ def main(argv):
         print(row("projection against ZF", figures["sqnr_method"], "{:7.1f}"))
         print(row("errors fixed", figures["errors_fixed"], "{:7d}"))
         print(row("errors ZF", figures["errors_float"], "{:7d}"))
+
+        # GAIN OVER RELEASE 1.2
+        if name not in NOT_CHANNEL_MODEL:
+            try:
+                with unrelaxed():
+                    released = measure(name, case)
+            except (AssertionError, ValueError) as error:
+                failures.append(f"(b) {name}: the model stopped at w = 1 ({error!r})")
+                continue
+            gains[name] = (released["sqnr_zf"], figures["sqnr_zf"])
+            print(row("SQNR against ZF, w = 1", released["sqnr_zf"], "{:7.1f}"))
 
         if not figures["worst_zf"] < ZF_TOLERANCE:
             failures.append(f"(a) {name}: float ZF differs from numpy by {figures['worst_zf']:.2e}")
@@ -240,6 +351,74 @@ def main(argv):
             gram = model.gram_rows(h, model.row_shifts(diag))
             if min(diag) <= 0 or min(gram[k][k][0] for k in range(model.USERS)) <= 0:
                 failures.append(f"(d) fullscale set {index}: a Gram diagonal is not positive")
+
+    # PAIR STEP CONTRACTION
+    # An erased pair has P = 0 and a contraction of exactly 1, so it counts
+    # only in contraction_all.
+    print("Pair steps: pairs with a user, pairs below sh 0, free sh range, largest "
+          "max|eig(I - P G 2^-(sh+16))| of the pairs taken and of every pair, pairs "
+          "kept out and erased")
+    every_taken = []
+    every_value = []
+    stopped = False
+    for name, case in cases.items():
+        try:
+            steps = pair_steps(case)
+        except (AssertionError, ValueError) as error:
+            failures.append(f"(e) {name}: the model stopped ({error!r})")
+            stopped = True
+            continue
+        taken = []
+        kept_out = 0
+        erased = 0
+        for index, bundle, q, free_sh, value, gone in steps:
+            pair = f"{name} set {index} bundle {bundle} pair ({2 * q},{2 * q + 1})"
+            listed = name == "singular" and (bundle, q) in SINGULAR_MISSES
+            if gone:
+                erased += 1
+                print(f"  {pair}: erased at free sh {free_sh}")
+            elif listed and value >= 1:
+                kept_out += 1
+                failures.append(f"(e) {pair}: contraction {value:.4f} at free sh {free_sh}, "
+                                f"kept out of FIGURE contraction ({SINGULAR_MISSES[bundle, q]})")
+            else:
+                taken.append(value)
+                if not value < 1:
+                    failures.append(f"(e) {pair}: contraction {value:.4f} at free sh {free_sh}")
+                elif listed:
+                    failures.append(f"(e) {pair}: contraction {value:.4f} at free sh {free_sh}, "
+                                    "below 1 although listed as a miss")
+        values = [value for *_, value, _ in steps]
+        free = [free_sh for _, _, _, free_sh, _, _ in steps]
+        below = sum(value < 0 for value in free)
+        print(f"  {name:22s}{len(steps):5d}{below:5d}{min(free):5d}{max(free):5d}"
+              f"{max(taken, default=0.0):9.4f}{max(values):9.4f}{kept_out:5d}{erased:5d}")
+        every_taken += taken
+        every_value += values
+    if every_taken and not stopped:
+        print(f"FIGURE contraction {max(every_taken):.4f}")
+        print(f"FIGURE contraction_all {max(every_value):.4f}")
+
+    # DETECTION GAIN
+    # User 5 of the weak case stays out of the gain and is given on its own.
+    print(f"Worst user's SQNR against ZF in dB at w = 1 (release 1.2) and at w = {relaxation_text()}")
+    smallest = None
+    for name, (released, relaxed) in gains.items():
+        leave_out = (WEAK_USER,) if name == "weak" else ()
+        before, user_before = worst_user(released, leave_out)
+        after, user_after = worst_user(relaxed, leave_out)
+        gain = after - before
+        smallest = gain if smallest is None else min(smallest, gain)
+        label = f"{name} others" if leave_out else name
+        print(f"  {label:22s}{before:7.1f} u{user_before}{after:7.1f} u{user_after}  gain {gain:5.1f}")
+    if "weak" in gains:
+        before = gains["weak"][0][WEAK_USER]
+        after = gains["weak"][1][WEAK_USER]
+        print(f"  {f'weak u{WEAK_USER}':22s}{before:7.1f}   {after:7.1f}     gain {after - before:5.1f}")
+    if smallest is not None and len(gains) == len(set(cases) - NOT_CHANNEL_MODEL):
+        print(f"FIGURE detection_gain_db {smallest:.1f}")
+    if "weak" in gains:
+        print(f"FIGURE weak_user_db {gains['weak'][1][WEAK_USER]:.1f}")
 
     for failure in failures:
         print(f"FAIL {failure}")

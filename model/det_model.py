@@ -13,6 +13,16 @@ GROUP_SC = 4
 BUNDLE_SC = 24
 BEATS_PER_SC = PORTS // 2
 
+# Over-relaxation of the pair step, w = RELAX_NUM / 2^RELAX_SHIFT
+RELAX_NUM = 9
+RELAX_SHIFT = 3
+
+# Erasure of a branch pair whose raw determinant is 0 or below (not built)
+ERASE_SINGULAR = False
+
+# Longest product of a row over n that still rounds at n - 1 below sh 0
+ROW_FIT_BITS = 6
+
 # code: (bits, C, c1, c2, c3)
 MODULATIONS = {
     0: (2, 46341, 0, 0, 0),
@@ -157,29 +167,54 @@ def pair_inverse(gram, shifts, q):
     det = max(det, 1)
 
     # normalization to 12-bit entries
+    # The divider starts from w 2^(L-1) rather than 2^(L-1), with L the length
+    # of det before the row shift. Below L = 4 the added term drops, so R
+    # is not scaled there.
     n = bitlen(det)
-    recip = (1 << (n + 15)) // det
-    largest = max(abs(aii), abs(ajj), abs(aij[0]), abs(aij[1]),
-                  abs(aji[0]), abs(aji[1])) * recip
-    s = max(bitlen(largest) - 11, 0)
-    sh = n - 1 - s
-    if sh < 0:
-        s = n - 1
-        sh = 0
-    if sh > 31:
-        s = n - 32
-        sh = 31
+    det0 = max(cross, 1)
+    lead = (RELAX_NUM << (bitlen(det0) - 1)) >> RELAX_SHIFT
+    recip = (lead << 16) // det0
+    row_largest = (max(abs(aii), abs(aij[0]), abs(aij[1])) * recip,
+                   max(abs(ajj), abs(aji[0]), abs(aji[1])) * recip)
+    largest = max(row_largest)
+    rows, sh, free_sh = pass_shift(n, largest, row_largest)
+    erased = ERASE_SINGULAR and free_sh < 0 and cross < 1
 
-    def part(value):
-        return sat(rnd(value * recip, s), 12)
+    def part(value, row):
+        if erased:
+            return 0
+        return sat(rnd(value * recip, rows[row]), 12)
 
     return {
-        "ii": part(aii),
-        "jj": part(ajj),
-        "ij": (part(aij[0]), part(aij[1])),
-        "ji": (part(aji[0]), part(aji[1])),
+        "ii": part(aii, 0),
+        "jj": part(ajj, 1),
+        "ij": (part(aij[0], 0), part(aij[1], 0)),
+        "ji": (part(aji[0], 1), part(aji[1], 1)),
         "sh": sh,
+        "free_sh": free_sh,
+        "rows": rows,
+        "erased": erased,
     }
+
+
+def pass_shift(n, largest, row_largest):
+    """s of row i and row j of P, sh of pass 1 and sh before its limits."""
+    s = max(bitlen(largest) - 11, 0)
+    free_sh = n - 1 - s
+    sh = free_sh
+    rows = (s, s)
+
+    # Below 0 only sh is clamped. A row whose longest product fits in n + 6
+    # bits rounds at release 1.3's n - 1, so a strong user keeps its parts
+    # beside a weak partner. Every other row keeps s, because a longer row
+    # comes from a near-singular pair, which diverges with that row's full step.
+    if sh < 0:
+        sh = 0
+        rows = tuple(n - 1 if bitlen(value) <= n + ROW_FIT_BITS else s for value in row_largest)
+    if sh > 31:
+        rows = (n - 32, n - 32)
+        sh = 31
+    return rows, sh, free_sh
 
 
 # LLR SCALES

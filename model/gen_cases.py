@@ -63,11 +63,12 @@ def quantize(value):
     return (re, im)
 
 
-def make_case(seed, bundles, slots, symbols, configs, amplitudes, force=None):
+def make_case(seed, bundles, slots, symbols, configs, amplitudes, force=None, draw=None):
     """Channel sets, symbols and transmitted point indices of one case.
 
     configs[n] is (modulation codes, noise power) of set n, amplitudes[n]
     the users' RMS channel amplitudes. force edits the raw fields in place.
+    draw(rng, bundle) gives a bundle's channel in place of independent users.
     """
     rng = random.Random(seed)
     sets = []
@@ -82,9 +83,12 @@ def make_case(seed, bundles, slots, symbols, configs, amplitudes, force=None):
         assert 0 < noise < 1 << 16
         channels = []
         rows = []
-        for _ in range(bundles):
-            channel = [[gaussian(rng, amplitudes[index][k] ** 2) for k in range(model.USERS)]
-                       for _ in range(model.PORTS)]
+        for bundle in range(bundles):
+            if draw is None:
+                channel = [[gaussian(rng, amplitudes[index][k] ** 2) for k in range(model.USERS)]
+                           for _ in range(model.PORTS)]
+            else:
+                channel = draw(rng, bundle)
             channels.append(channel)
             rows.extend([quantize(value) for value in row] for row in channel)
         sets.append({"slot": slot, "modulation": modulation_word(codes),
@@ -239,6 +243,322 @@ def case_absent():
     return make_case(110, 1, [0], 2, [(codes, noise_for(300, 27))], [rms])
 
 
+def force_small_det(rng, sets, symbols):
+    # Pair 0 has a determinant of 4, below the 4 bits from which w scales R.
+    # Pair 1 puts Pjj at the 12-bit rail only once w scales it (1820 at w = 1).
+    # Pair 3 is singular only once its row shifts have rounded it, so its
+    # determinant is clamped to 1 while the channel keeps full rank.
+    for channel_set in sets:
+        rows = channel_set["rows"]
+        for port, user, value in [(0, 0, (1, 1)), (0, 1, (1, 0)), (1, 1, (1, 1)),
+                                  (2, 2, (1, 0)), (3, 3, (12, 12)),
+                                  (5, 6, (1, 0)), (5, 7, (1, 4)), (6, 7, (1, 0))]:
+            rows[port][user] = value
+
+    # User 3 alone reads port 3. Small samples there keep its first step
+    # below the 14-bit rail, so that the scaled Pjj shows in its LLRs.
+    for symbol in symbols:
+        for y in symbol["samples"]:
+            y[3] = (rng.randint(-40, 40), rng.randint(-40, 40))
+
+
+def case_smalldet():
+    rms = [0, 0, 0, 0, 300, 300, 0, 0]
+    return make_case(111, 1, [0], 1, [([QAM16] * 8, noise_for(300, 20))], [rms],
+                     force=force_small_det)
+
+
+# Pairs in the sh < 0 branch of the pair inverses. Each entry gives a
+# bundle's pairs as (level of user 2q in dB, level of user 2q+1 in dB,
+# correlation of the two), with None for an absent pair and a level of
+# None for an absent user. Users of different pairs are independent.
+BRANCH_RMS = 300
+BRANCH_BUNDLES = [
+    [(0, 0, 0.999), None, None, None],
+    [(0, 0, 0.99), (0, 0, 0.995), (0, 0, 0.998), (0, 0, 0.999)],
+    [(0, -30, 0.3), (-30, 0, 0.7), (0, -30, 0.9), (-30, 0, 0.95)],
+    [(-20, -20, 0.99), (0, None, 0), (0, 0, 0.999), None],
+]
+
+
+def branch_channel(rng, bundle):
+    channel = [[0j] * model.USERS for _ in range(model.PORTS)]
+    for q, pair in enumerate(BRANCH_BUNDLES[bundle]):
+        if pair is None:
+            continue
+        levels = [0 if db is None else BRANCH_RMS * 10 ** (db / 20) for db in pair[:2]]
+        rho = pair[2]
+        for row in channel:
+            first = gaussian(rng, 1)
+            second = rho * first + math.sqrt(1 - rho ** 2) * gaussian(rng, 1)
+            row[2 * q] = first * levels[0]
+            row[2 * q + 1] = second * levels[1]
+    return channel
+
+
+def case_branch():
+    noise = noise_for(BRANCH_RMS, 30)
+    return make_case(112, len(BRANCH_BUNDLES), [0], 1, [([QAM64] * 8, noise)], [None],
+                     draw=branch_channel)
+
+
+# Pairs of the reviews that the pair inverses leave near or at a
+# contraction of 1, and two that the row guard still lets through, rebuilt
+# from channels. A pair is given by its stored
+# Gram entries (S(2q,2q), S(2q+1,2q+1), S(2q,2q+1), S(2q+1,2q), b(2q),
+# b(2q+1)), or by the free sh of a correlated pair of equal users, or is
+# None when absent. The row shifts of a bundle follow from its largest
+# diagonal, so pairs with the same b share a bundle. A weak user beside a
+# strong one is built from the two users' entries on every port.
+# The review typed in b(0) = 3 for the 16-QAM pair, which no channel gives
+# beside S(1,1) = 8176 at b(1) = 13: D = 160 has b(0) = 4, and b(0) = 3
+# needs D below 64, so S(0,0) of at most 8.
+SINGULAR_RMS = 250    # D below 2^22, so b stays that of RY-3
+SINGULAR_BUNDLES = [
+    [("RY-1 full-scale user beside 1 LSB", (2, 8184, (0, 0), (0, 0), 5, 15), ((1, 1), (2047, 2047))),
+     None, None, None],
+    [("RY-1 16-QAM user beside D = 160", (10, 8176, (0, 0), (0, 0), 4, 13), ((1, 2), (1023, 1023))),
+     None, None, None],
+    [("RY-2 correlated, free sh -4", (5962, 5090, (5276, -1577), (5276, 1577), 10, 10), None),
+     ("RY-2 correlated, free sh -3", (4605, 3277, (3662, -1287), (3662, 1287), 10, 10), None),
+     ("RY-2 raw det below 0", (5257, 4819, (4882, 1225), (4882, -1225), 10, 10), None),
+     None],
+    [("RY-3 correlated, free sh -3", (7971, 4673, (5928, -1438), (5928, 1438), 9, 9), None),
+     ("correlated, free sh -4", -4, None),
+     ("correlated, free sh -5", -5, None),
+     ("correlated, free sh -6", -6, None)],
+    [("RZ-1 near-singular, raw det 1136", (15, 6132, (19, 1), (4773, -157), 5, 13), None),
+     ("guard residue, raw det 2364", (5946, 3, (5158, -46), (3, 0), 13, 2), None),
+     ("guard residue, raw det 2051", (5489, 3, (3604, 36), (4, 0), 13, 3), None),
+     None],
+    [("RZ-1 near-singular, raw det 45", (9, 4380, (9, 0), (4375, -170), 3, 12), None),
+     None, None, None],
+    # Rows of n + 7, n + 6 and n + 5 bits beside a weak partner, on both
+    # sides of the row guard. The full-scale pair sets b of the bundle, which
+    # puts the other strong users' stored diagonals there.
+    [("row guard, row j at n + 7", (2, 392, (0, 0), (0, 0), 4, 11), ((0, 1), (112, 112))),
+     ("row guard, row i at n + 6", (784, 4, (0, 0), (0, 0), 12, 5), ((224, 224), (0, 2))),
+     ("row guard, row j at n + 5", (8, 1600, (0, 0), (0, 0), 6, 12), ((0, 4), (320, 320))),
+     ("full-scale pair", (4096, 4096, (0, 0), (0, 0), 14, 14), ((1024, 1024), (1024, 1024)))],
+]
+SINGULAR_OWN_DRAW = 6    # first bundle with a generator of its own
+SINGULAR_TRIES = 4000
+WEAK_DIAGONAL = 1 << 12    # users below it are drawn as integers first
+WEAK_ENTRY_LIMIT = 1900    # largest strong entry built on a weak one
+
+
+def window(stored, shift):
+    """Values v with rnd(v, shift) = stored."""
+    if shift == 0:
+        return stored, stored
+    return (stored << shift) - (1 << (shift - 1)), (stored << shift) + (1 << (shift - 1)) - 1
+
+
+def orthogonal_pair(rng, weak, strong):
+    """A weak and a strong user whose cross Gram entry is exactly 0.
+
+    Ports come in pairs on which the strong user repeats and the weak user
+    changes sign, so the two columns are orthogonal whatever the draws.
+    """
+    first = []
+    second = []
+    for _ in range(model.PORTS // 2):
+        w = (rng.choice((-1, 1)) * weak[0], rng.choice((-1, 1)) * weak[1])
+        if rng.random() < 0.5:
+            w = (w[1], w[0])
+        s = (rng.choice((-1, 1)) * strong[0], rng.choice((-1, 1)) * strong[1])
+        first += [complex(*w), complex(-w[0], -w[1])]
+        second += [complex(*s), complex(*s)]
+    return first, second
+
+
+def float_start(rng, limits):
+    """A float pair with the Gram at the middle of the windows, rounded.
+
+    Where the middle has no positive determinant, the diagonals start high
+    and the cross entry low in their windows.
+    """
+    def point(low, high, toward):
+        return low + (high - low) * (0.5 + 0.4 * toward)
+
+    for lean in (0.0, 1.0):
+        di = point(*limits[0], lean)
+        dj = point(*limits[1], lean)
+        cross = complex(*[point(low, high, -lean if (low + high) > 0 else lean)
+                          for low, high in limits[2:]])
+        rest = dj - abs(cross) ** 2 / di
+        if rest > 64:
+            break
+    else:
+        raise AssertionError("the windows of the stored entries hold no positive determinant")
+    base = [gaussian(rng, 1) for _ in range(model.PORTS)]
+    other = [gaussian(rng, 1) for _ in range(model.PORTS)]
+    norm = math.sqrt(sum(abs(value) ** 2 for value in base))
+    base = [value / norm for value in base]
+    along = sum(value.conjugate() * o for value, o in zip(base, other))
+    other = [o - along * value for value, o in zip(base, other)]
+    norm = math.sqrt(sum(abs(value) ** 2 for value in other))
+    first = [value * math.sqrt(di) for value in base]
+    beta = cross / di
+    second = [beta * f + math.sqrt(rest) * o / norm for f, o in zip(first, other)]
+    return [[list(quantize(value)) for value in column] for column in (first, second)]
+
+
+def weak_start(rng, limits, weak):
+    """Integer columns with the weak user's diagonal exact and the strong column built on it.
+
+    Rounding a float column of a few LSBs moves the cross entry by far more
+    than the search can walk back, so the weak column is drawn as integers.
+    Its entries stay small enough that the strong user's multiple of them
+    stays inside 12 bits, and the rest of the strong column goes on the
+    ports that the weak user leaves empty, so that it adds nothing to the
+    cross entry.
+    """
+    strong = 1 - weak
+    target = sum(limits[weak]) // 2
+    cross = complex(*[(low + high) / 2 for low, high in limits[2:]])
+    scale = (cross if weak == 0 else cross.conjugate()) / target
+    rest = sum(limits[strong]) / 2 - abs(cross) ** 2 / target
+    assert rest > 0, "the windows of the stored entries hold no positive determinant"
+    largest = (WEAK_ENTRY_LIMIT / abs(scale)) ** 2
+    entries = sorted(((a, b) for a in range(8) for b in range(8) if 0 < a * a + b * b <= largest),
+                     key=lambda value: value[0] ** 2 + value[1] ** 2, reverse=True)
+    ports = list(range(model.PORTS))
+    rng.shuffle(ports)
+    columns = [[[0, 0] for _ in range(model.PORTS)] for _ in range(2)]
+    left = target
+    used = []
+    for port in ports:
+        if not left:
+            break
+        a, b = next(value for value in entries if value[0] ** 2 + value[1] ** 2 <= left)
+        left -= a * a + b * b
+        columns[weak][port] = [rng.choice((-1, 1)) * a, rng.choice((-1, 1)) * b]
+        used.append(port)
+    assert not left, "the weak user's diagonal needs more ports"
+    empty = [port for port in ports if port not in used]
+    other = {port: gaussian(rng, 1) for port in empty}
+    norm = math.sqrt(sum(abs(value) ** 2 for value in other.values()))
+    for port in range(model.PORTS):
+        value = scale * complex(*columns[weak][port])
+        if port in other:
+            value += math.sqrt(rest) * other[port] / norm
+        columns[strong][port] = list(quantize(value))
+    return columns
+
+
+def gram_pair(rng, entries):
+    """Integer columns whose Gram rounds to the stored entries given.
+
+    A starting pair is moved one LSB at a time into the rounding windows.
+    It is a rounded float pair, or integer columns built on the weak user
+    where one user has a few LSBs.
+    """
+    sii, sjj, sij, sji, bi, bj = entries
+    limits = [window(sii, bi), window(sjj, bj)]
+    real = (window(sij[0], bj), window(sji[0], bi))
+    imag = (window(sij[1], bj), tuple(-value for value in reversed(window(sji[1], bi))))
+    limits.append((max(real[0][0], real[1][0]), min(real[0][1], real[1][1])))
+    limits.append((max(imag[0][0], imag[1][0]), min(imag[0][1], imag[1][1])))
+    assert all(low <= high for low, high in limits), "windows of S(i,j) and S(j,i) do not meet"
+
+    weak = 0 if limits[0][1] <= limits[1][1] else 1
+    if limits[weak][1] < WEAK_DIAGONAL:
+        h = weak_start(rng, limits, weak)
+    else:
+        h = float_start(rng, limits)
+
+    def gram():
+        d0 = sum(a * a + b * b for a, b in h[0])
+        d1 = sum(a * a + b * b for a, b in h[1])
+        real = sum(a * c + b * d for (a, b), (c, d) in zip(*h))
+        imag = sum(a * d - b * c for (a, b), (c, d) in zip(*h))
+        return [d0, d1, real, imag]
+
+    def miss(values):
+        return sum(max(0, low - value, value - high)
+                   for value, (low, high) in zip(values, limits))
+
+    current = miss(gram())
+    steps = 0
+    while current:
+        best = None
+        for column in range(2):
+            for port in range(model.PORTS):
+                for part in range(2):
+                    for delta in (-1, 1):
+                        h[column][port][part] += delta
+                        score = miss(gram())
+                        h[column][port][part] -= delta
+                        if best is None or score < best[0]:
+                            best = (score, column, port, part, delta)
+        if best[0] >= current:
+            column, port, part = rng.randrange(2), rng.randrange(model.PORTS), rng.randrange(2)
+            h[column][port][part] += rng.choice((-1, 1))
+        else:
+            h[best[1]][best[2]][best[3]] += best[4]
+        current = miss(gram())
+        steps += 1
+        assert steps < 2000, "no channel found for the stored entries"
+    return [[complex(*value) for value in column] for column in h]
+
+
+def singular_channel(rng, bundle):
+    channel = [[0j] * model.USERS for _ in range(model.PORTS)]
+
+    # Later bundles leave the case's generator alone, so that adding one
+    # keeps the samples and LLRs of the bundles before it.
+    if bundle >= SINGULAR_OWN_DRAW:
+        rng = random.Random(bundle)
+
+    def place(q, columns):
+        for row, first, second in zip(channel, *columns):
+            row[2 * q] = first
+            row[2 * q + 1] = second
+
+    for q, entry in enumerate(SINGULAR_BUNDLES[bundle]):
+        if entry is None or not isinstance(entry[1], tuple):
+            continue
+        _, target, users = entry
+        if users:
+            place(q, orthogonal_pair(rng, *users))
+        else:
+            place(q, gram_pair(rng, target))
+
+    # Correlated pairs are drawn until their free sh is the one asked for.
+    for q, entry in enumerate(SINGULAR_BUNDLES[bundle]):
+        if entry is None or isinstance(entry[1], tuple):
+            continue
+        for _ in range(SINGULAR_TRIES):
+            rho = 1 - 10 ** rng.uniform(-5.5, -2.5)
+            angle = rng.uniform(0, 2 * math.pi)
+            turn = complex(math.cos(angle), math.sin(angle))
+            first = [gaussian(rng, 1) for _ in range(model.PORTS)]
+            second = [rho * turn * f + math.sqrt(1 - rho ** 2) * gaussian(rng, 1) for f in first]
+            place(q, [[complex(*quantize(value * SINGULAR_RMS)) for value in column]
+                      for column in (first, second)])
+            rows = [[quantize(value) for value in row] for row in channel]
+            if model.bundle_setup(rows, 0, 1)["pairs"][q]["free_sh"] == entry[1]:
+                break
+        else:
+            raise AssertionError(f"{entry[0]}: no draw reaches free sh {entry[1]}")
+    return channel
+
+
+def case_singular():
+    case = make_case(113, len(SINGULAR_BUNDLES), [0], 1, [([QAM16] * 8, noise_for(BRANCH_RMS, 30))],
+                     [None], draw=singular_channel)
+    for bundle, setup in enumerate(model.set_setup(case["sets"][0])):
+        for q, entry in enumerate(SINGULAR_BUNDLES[bundle]):
+            if entry is None or not isinstance(entry[1], tuple):
+                continue
+            i, j = 2 * q, 2 * q + 1
+            got = (setup["S"][i][i][0], setup["S"][j][j][0], setup["S"][i][j], setup["S"][j][i],
+                   setup["b"][i], setup["b"][j])
+            assert got == entry[1], f"{entry[0]}: the channel gives {got}"
+    return case
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "short": case_short,
@@ -250,6 +570,9 @@ CASE_BUILDERS = {
     "wide": case_wide,
     "realign": case_realign,
     "absent": case_absent,
+    "smalldet": case_smalldet,
+    "branch": case_branch,
+    "singular": case_singular,
 }
 
 
@@ -306,7 +629,39 @@ def main(argv):
         counts = [int(line, 16) for line in files["count.hex"].splitlines()[1:]]
         print(f"{name:10s} chan {counts[0]:5d}  samp {counts[1]:5d}  llr {counts[2]:5d}  "
               f"sets {counts[3]}  clipped {case['clipped']}/{case['fields']}")
+        for index, channel_set in enumerate(case["sets"]):
+            for bundle, setup in enumerate(model.set_setup(channel_set)):
+                free = [pair["free_sh"] for pair in setup["pairs"]]
+                if min(free) < 0:
+                    print(f"{'':10s} set {index} bundle {bundle} free sh "
+                          + ", ".join(f"({2 * q},{2 * q + 1}) {value}" for q, value in enumerate(free)))
+                    labels = SINGULAR_BUNDLES[bundle] if name == "singular" else [None] * model.PAIRS
+                    for line in branch_lines(setup, labels):
+                        print(f"{'':12s}{line}")
     return 0
+
+
+def branch_lines(setup, labels):
+    """Stored entries, free sh and contraction of the pairs below a free sh of 0."""
+    # check_model imports this module, so it is imported only here.
+    import check_model
+
+    def text(value):
+        return f"{value[0]}{value[1]:+d}j"
+
+    lines = []
+    gram = setup["S"]
+    for q, pair in enumerate(setup["pairs"]):
+        if pair["free_sh"] >= 0:
+            continue
+        i, j = 2 * q, 2 * q + 1
+        value = check_model.contraction(gram, i, j, pair)
+        lines.append(f"({i},{j}) S {gram[i][i][0]} {gram[j][j][0]} {text(gram[i][j])} "
+                     f"{text(gram[j][i])} b {setup['b'][i]} {setup['b'][j]} free sh "
+                     f"{pair['free_sh']} contraction "
+                     + ("-" if value is None else f"{value:.4f}")
+                     + (f" {labels[q][0]}" if labels[q] else ""))
+    return lines
 
 
 if __name__ == "__main__":

@@ -444,11 +444,16 @@ module det_recip
   // loaded into acc in the cycle before each division, at start for N and in
   // DET_LEAD for det. The division does not restore: a negative remainder
   // adds the divisor in the next step, which gives the same quotient bits.
+  // For det the first remainder is 2^(len-1) + 2^(len-4), 9/8 of the plain
+  // one for len 4 and above, so that R and with it P come out scaled by 9/8,
+  // the relaxation factor of the pair step.
   logic [5:0]  lead_len;
+  logic [33:0] lead_one;
   logic [33:0] lead;
 
   assign lead_len = (state == IDLE) ? noise_len : det_len;
-  assign lead = 34'd1 << (lead_len - 6'd1);
+  assign lead_one = 34'd1 << (lead_len - 6'd1);
+  assign lead = lead_one | ((state == DET_LEAD) ? lead_one >> 3 : 34'd0);
 
   // ADDER
   // Three operands meet in one carry-save row and one adder. The +1 of a
@@ -586,9 +591,32 @@ module det_recip
   assign s_free = (len_max < 6'd11) ? 8'sd0 : 8'(len_max) - 8'sd11;
   assign sh_free = 8'(det_full_len) - 8'sd1 - s_free;
 
+  // PART SHIFT OF EACH ROW
+  // Below a free sh of 0, a row of P whose longest product is at most n + 6
+  // bits long rounds at n - 1, as in release 1.3. Its parts stay below 2^7
+  // there, so a strong user keeps them beside a weak partner. Other rows
+  // keep s_free, and a near-singular pair, whose rows are both long, keeps
+  // the scaled step. Parts 0, 2 and 3 are row i, and size_done sees a
+  // product when part already names the next one.
+  logic [5:0]        len_row_i;               // longest product of row i, with k
+  logic [5:0]        len_row_j;
+  logic signed [7:0] floor_i;                 // len_row_i - k
+  logic signed [7:0] floor_j;
+  logic              done_row_j;
+  logic              part_row_j;
+  logic [5:0]        len_row;
+  logic              row_fits;
+
+  assign done_row_j = (part == 3'd0) || (part == 3'd2) || (part == 3'd5);
+  assign part_row_j = (part == 3'd1) || (part == 3'd4) || (part == 3'd5);
+  assign floor_i = 8'(len_row_i) - finish_arg;
+  assign floor_j = 8'(len_row_j) - finish_arg;
+  assign len_row = part_row_j ? len_row_j : len_row_i;
+  assign row_fits = {1'b0, len_row} <= {1'b0, det_full_len} + 7'd6;
+
   always_comb begin
     if (sh_free < 0) begin
-      s = 8'(det_full_len) - 8'sd1;
+      s = row_fits ? 8'(det_full_len) - 8'sd1 : s_free;
       sh = 5'd0;
     end else if (sh_free > 31) begin
       s = 8'(det_full_len) - 8'sd32;
@@ -608,6 +636,17 @@ module det_recip
       len_max <= '0;
     end else if (size_done && !acc_zero && (signed'(8'(product_len)) > size_floor)) begin
       len_max <= product_len + finish_arg[5:0];
+    end
+    if (state == DET_CLAMP) begin
+      len_row_i <= '0;
+      len_row_j <= '0;
+    end else if (size_done && !acc_zero) begin
+      if (!done_row_j && (signed'(8'(product_len)) > floor_i)) begin
+        len_row_i <= product_len + finish_arg[5:0];
+      end
+      if (done_row_j && (signed'(8'(product_len)) > floor_j)) begin
+        len_row_j <= product_len + finish_arg[5:0];
+      end
     end
   end
 

@@ -56,6 +56,8 @@ module det_rf_128x64 (
   // MACRO
   logic         macro_we;
   logic         macro_re;
+  logic         macro_wclk;
+  logic         macro_rclk;
   logic [63:0]  macro_rd;
 
   // Shift loads arbitrary values into we_q and re_q, so test_mode holds the
@@ -63,9 +65,23 @@ module det_rf_128x64 (
   assign macro_we = we_q & ~test_mode;
   assign macro_re = re_q & ~test_mode;
 
+  det_cg u_cg_wclk (
+    .clk     (clk),
+    .en      (macro_we),
+    .scan_en (test_mode),
+    .gclk    (macro_wclk)
+  );
+
+  det_cg u_cg_rclk (
+    .clk     (clk),
+    .en      (macro_re),
+    .scan_en (test_mode),
+    .gclk    (macro_rclk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .wclk      (clk),
-    .rclk      (clk),
+    .wclk      (macro_wclk),
+    .rclk      (macro_rclk),
     .wen_in    (macro_we),
     .ren_in    (macro_re),
     .waddr_in  (waddr_q),

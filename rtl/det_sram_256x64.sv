@@ -48,6 +48,7 @@ module det_sram_256x64 (
   // MACRO
   logic         macro_ce;
   logic         macro_we;
+  logic         macro_gclk;
   logic [63:0]  macro_rd;
 
   // Shift loads arbitrary values into ce_q and we_q, so test_mode holds the
@@ -55,8 +56,15 @@ module det_sram_256x64 (
   assign macro_ce = ce_q & ~test_mode;
   assign macro_we = we_q & ~test_mode;
 
-  fakeram_256x64 u_macro (
+  det_cg u_cg_macro (
     .clk     (clk),
+    .en      (macro_ce),
+    .scan_en (test_mode),
+    .gclk    (macro_gclk)
+  );
+
+  fakeram_256x64 u_macro (
+    .clk     (macro_gclk),
     .ce_in   (macro_ce),
     .we_in   (macro_we),
     .addr_in (addr_q),

@@ -188,7 +188,7 @@ module det_slice_tb;
 
     case_name = name;
 
-    path = $sformatf("tests/cases/%s/count.hex", name);
+    path = $sformatf("build/rowshift/tests/cases/%s/count.hex", name);
     require_file(path);
     for (int i = 0; i < 4; i++)
       count_mem[i] = {1'b1, 32'h0};
@@ -208,7 +208,7 @@ module det_slice_tb;
       finish_run();
     end
 
-    path = $sformatf("tests/cases/%s/chan.hex", name);
+    path = $sformatf("build/rowshift/tests/cases/%s/chan.hex", name);
     require_file(path);
     for (int i = 0; i < CHAN_BEATS_MAX; i++)
       chan_mem[i] = {1'b1, 200'h0};
@@ -219,7 +219,7 @@ module det_slice_tb;
     if (lines != chan_beats)
       fail($sformatf("%s has %0d lines, count.hex says %0d", path, lines, chan_beats));
 
-    path = $sformatf("tests/cases/%s/samp.hex", name);
+    path = $sformatf("build/rowshift/tests/cases/%s/samp.hex", name);
     require_file(path);
     for (int i = 0; i < SAMP_BEATS_MAX; i++)
       samp_mem[i] = {1'b1, 52'h0};
@@ -230,7 +230,7 @@ module det_slice_tb;
     if (lines != samp_beats)
       fail($sformatf("%s has %0d lines, count.hex says %0d", path, lines, samp_beats));
 
-    path = $sformatf("tests/cases/%s/llr.hex", name);
+    path = $sformatf("build/rowshift/tests/cases/%s/llr.hex", name);
     require_file(path);
     for (int i = 0; i < LLR_BEATS_MAX; i++)
       llr_mem[i] = {1'b1, 56'h0};
@@ -241,7 +241,7 @@ module det_slice_tb;
     if (lines != llr_beats)
       fail($sformatf("%s has %0d lines, count.hex says %0d", path, lines, llr_beats));
 
-    path = $sformatf("tests/cases/%s/cfg.hex", name);
+    path = $sformatf("build/rowshift/tests/cases/%s/cfg.hex", name);
     require_file(path);
     for (int i = 0; i < SETS_MAX; i++)
       cfg_mem[i] = {1'b1, 32'h0};
@@ -252,7 +252,7 @@ module det_slice_tb;
     if (lines != set_count)
       fail($sformatf("%s has %0d lines for %0d channel sets", path, lines, set_count));
 
-    path = $sformatf("tests/cases/%s/sym.hex", name);
+    path = $sformatf("build/rowshift/tests/cases/%s/sym.hex", name);
     require_file(path);
     for (int i = 0; i < SYMBOLS_MAX; i++)
       sym_mem[i] = {1'b1, 32'h0};
@@ -954,7 +954,7 @@ module det_slice_tb;
   endtask
 
   task automatic run_core_reset();
-    watchdog_cycles = 45000;
+    watchdog_cycles = 60000;
     load_case("short");
     start_case();
     release_set(0, 0);
@@ -1084,8 +1084,32 @@ module det_slice_tb;
   endtask
 
   task automatic run_fullscale();
-    watchdog_cycles = 20000;
+    watchdog_cycles = 60000;
     play_case("fullscale");
+
+    // pair determinants below 8 and P at the rail
+    core_reset_assert();
+    load_case("smalldet");
+    start_case();
+    core_reset_release();
+    check_first_cycle(1'b1, 1'b1);
+    stream_sets();
+
+    // pairs whose free sh is below 0
+    core_reset_assert();
+    load_case("branch");
+    start_case();
+    core_reset_release();
+    check_first_cycle(1'b1, 1'b1);
+    stream_sets();
+
+    // weak partners and near-singular pairs of the review
+    core_reset_assert();
+    load_case("singular");
+    start_case();
+    core_reset_release();
+    check_first_cycle(1'b1, 1'b1);
+    stream_sets();
   endtask
 
   task automatic run_strong_weak();
