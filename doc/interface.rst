@@ -248,8 +248,19 @@ number ``t`` with the sets it holds:
    discarded whole (counted as a dropped symbol). Its beats are discarded up
    to the next beat with the first-beat flag.
 
-In normal operation only rules 1 to 3 apply. Rules 4 and 5 realign the
-streams after a core reset, whichever source is ahead.
+In normal operation only rules 1 to 3 apply. Slot numbers count slots
+modulo 4. In operation, at the first beat of each symbol, the set in use is
+at most three slots older than the symbol, and each set that the rules
+examine is at most two slots older or one slot newer.
+
+From a core reset until the first set is taken by rule 3, rule 4 does not
+apply, and a symbol whose slot differs from the examined set's is dropped
+as in rule 5. The streams therefore realign after a core reset when the
+first set stored after it is for a slot 0 to 3 slots after the slot of the
+first symbol, and the symbols of the slots before it are dropped. This
+covers the leads of two and three sets that the channel stream has in
+steady full-rate traffic. A channel stream that starts behind the sample
+stream after a core reset is not realigned.
 
 Configuration ring
 ------------------
@@ -323,7 +334,7 @@ Registers
      - ``COMMIT``
      - WO, RO
      - 0x0000
-     - a write commits both shadows. Reads give ``[7:0]`` commits since ring reset modulo 256 and ``[15]`` committed word valid
+     - a write commits both shadows. Reads give ``[7:0]`` commits since ring reset modulo 256 and ``[15]`` committed word valid, and ``[14:8]`` read 0
    * - 0x05
      - ``COMMITTED_MOD``
      - RO
@@ -361,7 +372,9 @@ Registers
      - the same, noise word
 
 Status registers 0x08 to 0x0C are copies that the ring node refreshes from
-the core continuously, at most 12 ``ring_clk`` cycles old. They read as
+the core continuously, at most 12 ``ring_clk`` cycles old. An event is
+counted when the ingress takes its beat from the two-beat input buffer,
+which can be long after the transfer while the stream is held back. They read as
 their reset values while the core is in reset, from at most 12
 ``ring_clk`` cycles after the core reset takes effect, and after a ring
 reset until their first refresh.
@@ -385,10 +398,14 @@ After a core reset the core uses the reset values of ``MODULATION`` and
 ``NOISE`` and asks the ring node for the committed word. The node pushes it
 again if it is valid. A ring reset clears the valid mark, so a core that
 asks after a ring reset keeps the word it has. The core never waits for the
-ring node, so a ring reset alone never stalls detection. A valid committed
-word reaches the core at most 100 ``core_clk`` cycles after the core leaves
-reset, so a set whose Gram work starts earlier is bound to the reset
-values.
+ring node for longer than the wait below, so a ring reset alone never
+stalls detection. After a core reset, Gram work starts only once the core
+has taken a pushed word, or 100 ``core_clk`` cycles after the core leaves
+reset, whichever comes first. A valid committed word reaches the core
+within those 100 cycles, so a set is bound to the committed word whenever
+the ring node holds a valid one. ``ring_clk`` may stop while the core
+runs. A core reset while it is stopped is not followed by a pull, so the
+core binds the reset values after the wait until the next commit.
 
 Resets
 ------
@@ -409,7 +426,7 @@ change (the first edge after the change is edge 1).
    * - ``core_rst_n`` rises
      - the core leaves reset at edge 3. ``s_samp_tready`` and ``s_chan_tready`` rise after edge 3, so the first transfer can complete at edge 4. The first LLR beat afterwards has the restart bit set
    * - ``ring_rst_n`` falls
-     - bytes already in the node still leave at edges 1 and 2. The node is reset at edge 3, and ``ring_out_valid`` is low after it. The core keeps running on its configuration
+     - bytes that the node takes at edges 1 and 2 are still forwarded, the last at edge 3. The node is reset at edge 3, and ``ring_out_valid`` is low after it. The core keeps running on its configuration
    * - ``ring_rst_n`` rises
      - the node leaves reset at edge 3 and accepts a byte at edge 3 at the earliest. The ring master keeps the ring idle for 4 ``ring_clk`` cycles after a ring reset because slices leave reset up to one cycle apart
 
@@ -434,13 +451,13 @@ Shared resources
      - outcome
    * - channel bank pair
      - ingress writes of a new set, Gram reads of that set, MF reads of the set in use
-     - a set's Gram work starts only after its last row is stored, and ingress writes only into a free pair, so no bank is read and written in one cycle. A set discarded by rule 4 frees its pair at once, while Gram work on it may still run. Should a write and a read then meet on one bank, the write is kept and the read returns that bank's previous row, and the core starts Gram work for the pair afresh at the next ``set_stored``
+     - a set's Gram work starts only after its last row is stored, and ingress writes only into a free pair, so no bank is read and written in one cycle. A set discarded by rule 4 frees its pair at once, while Gram work on it may still run. Should a write and a read then meet on one bank, the write is kept and the read returns that bank's previous row, and the core starts Gram work for the pair afresh at the next ``set_stored``. No result of the abandoned work counts towards a later set in the pair, however many sets are stored there meanwhile. Its writes end before the new Gram work starts, and that work writes every row and pair word of a bundle before the bundle is used
    * - sample buffer (1R1W)
      - ingress writes of group g+2, MF reads of group g+1
-     - the halves are swapped at a group boundary only, so the same address is never read and written in one cycle. From release 1.6 the two ports are clocked by gates of their own on one branch net, with the arrivals of release 1.5
+     - the halves are swapped at a group boundary only, so the same address is never read and written in one cycle. Each port is clocked by a gate of its own
    * - MF buffer (1R1W)
      - MF writes of group g+1, projection loads of group g
-     - loads of group g finish in the first 32 cycles of its period, before the first write of group g+1. From release 1.6 the two ports are clocked by gates of their own on one branch net, with the arrivals of release 1.5
+     - loads of group g finish in the first 32 cycles of its period, before the first write of group g+1. Each port is clocked by a gate of its own
    * - Gram banks
      - Gram writes of the next set, projection reads of the set in use
      - sets live in different halves, so the order is free. A row is written within 16 cycles after its chunk, and a period, which starts at the end of a chunk, reads rows only from its cycle 30 on, so a write and a read never fall in one cycle

@@ -795,11 +795,17 @@ metastability, and four core cycles), which *Eupen-DET interface*
 (Configuration binding) rounds to 100. The bound rests on the ratio of the
 two clocks.
 
+Gram work binds the word when it starts, so after a core reset it waits
+for ``core_cfg_settled``. A 7-bit counter beside the pull counter sets it
+at the first push taken after the reset, or 100 cycles after the core
+leaves reset. A set that the ingress accepts from edge 4 is then bound to
+the pulled word and not to the reset values.
+
 A ring reset clears ``held_cfg_valid`` and ``push_toggle``. If the toggle
 was set, the core sees a push with the valid mark low and keeps its word.
 A pull that meets a low valid mark is not answered, so the core runs on
-the reset values until the next commit. The core never waits for an
-answer.
+the reset values until the next commit. The core waits for an answer
+only up to the 100-cycle bound.
 
 Status refresh
 ~~~~~~~~~~~~~~

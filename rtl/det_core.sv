@@ -39,6 +39,7 @@ module det_core
   // CONFIGURATION, the newest valid committed word
   input  logic [15:0]        cfg_mod,
   input  logic [15:0]        cfg_noise,
+  input  logic               cfg_settled,      // Gram work may bind the word
 
   // LLR BEATS
   output logic               llr_valid,
@@ -111,6 +112,7 @@ module det_core
     .grp_release     (grp_release),
     .cfg_mod         (cfg_mod),
     .cfg_noise       (cfg_noise),
+    .cfg_settled     (cfg_settled),
     .chan_rd_en      (chan_rd_en),
     .chan_rd_bank    (chan_rd_bank),
     .chan_rd_addr    (chan_rd_addr),

@@ -186,6 +186,9 @@ module det_ingress
   assign group_end = beat_count == 4'd15 && subcarrier_count == 2'd3;
   assign sym_end = group_end && group_count == 3'd5 && {1'b0, bundle_count} == use_nb - 5'd1;
 
+  // Until a set is taken after a reset, every stored set is taken to lead
+  // the samples, because a 2-bit slot number cannot tell a set two slots
+  // ahead from one two slots late. A mismatch then drops the symbol.
   always_comb begin
     samp_drop = 1'b0;
     samp_write = 1'b0;
@@ -201,7 +204,7 @@ module det_ingress
         samp_write = half_open;
       end else if (candidate_valid && candidate_slot == samp_slot) begin
         do_switch = 1'b1;
-      end else if (candidate_valid && (candidate_age == 2'd1 || candidate_age == 2'd2)) begin
+      end else if (candidate_valid && use_valid && (candidate_age == 2'd1 || candidate_age == 2'd2)) begin
         do_discard_set = 1'b1;
       end else if (candidate_valid) begin
         samp_drop = 1'b1;

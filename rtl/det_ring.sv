@@ -14,6 +14,7 @@ module det_ring (
   input  logic        scan_en,
   output logic [15:0] cfg_mod,          // newest valid committed word
   output logic [15:0] cfg_noise,
+  output logic        cfg_settled,      // the core may bind the word
   input  logic [15:0] stat_symbols,
   input  logic [15:0] stat_framing,
   input  logic [15:0] stat_dropped
@@ -59,6 +60,7 @@ module det_ring (
     .core_clk       (core_clk),
     .core_rst       (core_rst),
     .core_cfg       (core_cfg),
+    .core_cfg_settled (cfg_settled),
     .stat_symbols   (stat_symbols),
     .stat_framing   (stat_framing),
     .stat_dropped   (stat_dropped)

@@ -16,6 +16,7 @@ module det_ring_cross (
   input  logic        core_clk,
   input  logic        core_rst,
   output logic [31:0] core_cfg,          // {modulation, noise}
+  output logic        core_cfg_settled,  // a pushed word taken or the wait over since the core reset
   input  logic [15:0] stat_symbols,
   input  logic [15:0] stat_framing,
   input  logic [15:0] stat_dropped
@@ -145,6 +146,33 @@ module det_ring_cross (
     end else begin
       pull_wait <= pull_wait + 5'd1;
       pull_toggle <= pull_wait == PULL_WAIT_LAST;
+    end
+  end
+
+  // BINDING WAIT AFTER CORE RESET
+  // A set must not bind the reset values while the pulled word is on its
+  // way, so Gram work waits after a core reset until a push is taken or
+  // 100 cycles have passed. The wait is bounded because the ring node
+  // answers no pull without a valid word, or while ring_clk stops.
+  localparam logic [6:0] SETTLE_LAST = 7'd99;
+
+  logic       settle_clk;
+  logic [6:0] settle_wait;
+
+  det_cg u_settle_cg (
+    .clk     (core_clk),
+    .en      (core_rst || !core_cfg_settled),
+    .scan_en (scan_en),
+    .gclk    (settle_clk)
+  );
+
+  always_ff @(posedge settle_clk) begin
+    if (core_rst) begin
+      settle_wait <= 7'd0;
+      core_cfg_settled <= 1'b0;
+    end else begin
+      settle_wait <= settle_wait + 7'd1;
+      core_cfg_settled <= push_edge || settle_wait == SETTLE_LAST;
     end
   end
 

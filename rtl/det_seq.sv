@@ -27,6 +27,7 @@ module det_seq
   // CONFIGURATION
   input  logic [15:0]                 cfg_mod,
   input  logic [15:0]                 cfg_noise,
+  input  logic                        cfg_settled,
 
   // CHANNEL AND SAMPLE READS
   output logic                        chan_rd_en,
@@ -124,14 +125,12 @@ module det_seq
   logic [4:0] g_nb;
   logic [3:0] g_bundle;
   logic [3:0] g_chunk;                  // 0 is the diagonal pass, 1 to 8 the rows
-  logic       g_gen;
   logic [1:0] pending;
   logic [4:0] pending_nb [2];
   logic       pending_older;
-  logic [1:0] gen;
   logic [4:0] ready [2];                // bundles of the pair with all pair words
   logic [5:0] flight;                   // a chunk or its results in the pipeline
-  logic       ctx_gen;
+  logic       ctx_void;                 // a set stored in ctx_pair since the chunk started
   logic [3:0] chunk_kind;
 
   logic chunk_ok;
@@ -332,14 +331,13 @@ module det_seq
   logic       abort;
 
   assign choice = (pending[0] && pending[1]) ? pending_older : pending[1];
-  assign activate = !g_active && pending != 2'd0 && flight == '0 && diag_idle && !set_stored;
+  assign activate = !g_active && pending != 2'd0 && flight == '0 && diag_idle && !set_stored && cfg_settled;
   assign abort = set_stored && g_active && g_pair == set_stored_pair;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       g_active <= 1'b0;
       pending <= '0;
-      gen <= '0;
       flight <= '0;
       for (int p = 0; p < 2; p++) begin
         ready[p] <= '0;
@@ -350,7 +348,7 @@ module det_seq
       end else if (flight != '0) begin
         flight <= flight - 6'd1;
       end
-      if (bundle_done && ctx_gen == gen[ctx_pair]) begin
+      if (bundle_done && !ctx_void) begin
         ready[ctx_pair] <= ready[ctx_pair] + 5'd1;
       end
       if (activate) begin
@@ -362,7 +360,6 @@ module det_seq
       end
       if (set_stored) begin
         pending[set_stored_pair] <= 1'b1;
-        gen[set_stored_pair] <= ~gen[set_stored_pair];
         ready[set_stored_pair] <= '0;
       end
       if (abort) begin
@@ -388,7 +385,6 @@ module det_seq
     if (activate) begin
       g_pair <= choice;
       g_nb <= pending_nb[choice];
-      g_gen <= gen[choice];
       g_bundle <= '0;
       g_chunk <= '0;
     end else if (start_chunk) begin
@@ -396,6 +392,19 @@ module det_seq
       if (g_chunk == 4'd8) begin
         g_bundle <= g_bundle + 4'd1;
       end
+    end
+  end
+
+  // Results of abandoned work still leave the pipeline after a new set is
+  // stored in the pair, so none of them may count towards the new set.
+  // A chunk that starts in the cycle of its abort is void from the start.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctx_void <= 1'b0;
+    end else if (start_chunk) begin
+      ctx_void <= abort;
+    end else if (set_stored && set_stored_pair == ctx_pair) begin
+      ctx_void <= 1'b1;
     end
   end
 
@@ -409,7 +418,6 @@ module det_seq
   always_ff @(posedge ctx_gclk) begin
     ctx_pair <= g_pair;
     ctx_bundle <= g_bundle;
-    ctx_gen <= g_gen;
     chunk_kind <= g_chunk;
   end
 

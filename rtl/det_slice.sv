@@ -164,6 +164,7 @@ module det_slice
   // CORE
   logic [15:0]        cfg_mod;
   logic [15:0]        cfg_noise;
+  logic               cfg_settled;
   logic               llr_valid;
   logic [LLR_W-1:0]   llr_data;
   logic [2:0]         llr_user;
@@ -199,6 +200,7 @@ module det_slice
     .grp_release     (grp_release),
     .cfg_mod         (cfg_mod),
     .cfg_noise       (cfg_noise),
+    .cfg_settled     (cfg_settled),
     .llr_valid       (llr_valid),
     .llr_data        (llr_data),
     .llr_user        (llr_user),
@@ -241,6 +243,7 @@ module det_slice
     .scan_en        (scan_en),
     .cfg_mod        (cfg_mod),
     .cfg_noise      (cfg_noise),
+    .cfg_settled    (cfg_settled),
     .stat_symbols   (stat_symbols),
     .stat_framing   (stat_framing),
     .stat_dropped   (stat_dropped)

@@ -188,7 +188,7 @@ module det_slice_tb;
 
     case_name = name;
 
-    path = $sformatf("build/rowshift/tests/cases/%s/count.hex", name);
+    path = $sformatf("tests/cases/%s/count.hex", name);
     require_file(path);
     for (int i = 0; i < 4; i++)
       count_mem[i] = {1'b1, 32'h0};
@@ -208,7 +208,7 @@ module det_slice_tb;
       finish_run();
     end
 
-    path = $sformatf("build/rowshift/tests/cases/%s/chan.hex", name);
+    path = $sformatf("tests/cases/%s/chan.hex", name);
     require_file(path);
     for (int i = 0; i < CHAN_BEATS_MAX; i++)
       chan_mem[i] = {1'b1, 200'h0};
@@ -219,7 +219,7 @@ module det_slice_tb;
     if (lines != chan_beats)
       fail($sformatf("%s has %0d lines, count.hex says %0d", path, lines, chan_beats));
 
-    path = $sformatf("build/rowshift/tests/cases/%s/samp.hex", name);
+    path = $sformatf("tests/cases/%s/samp.hex", name);
     require_file(path);
     for (int i = 0; i < SAMP_BEATS_MAX; i++)
       samp_mem[i] = {1'b1, 52'h0};
@@ -230,7 +230,7 @@ module det_slice_tb;
     if (lines != samp_beats)
       fail($sformatf("%s has %0d lines, count.hex says %0d", path, lines, samp_beats));
 
-    path = $sformatf("build/rowshift/tests/cases/%s/llr.hex", name);
+    path = $sformatf("tests/cases/%s/llr.hex", name);
     require_file(path);
     for (int i = 0; i < LLR_BEATS_MAX; i++)
       llr_mem[i] = {1'b1, 56'h0};
@@ -241,7 +241,7 @@ module det_slice_tb;
     if (lines != llr_beats)
       fail($sformatf("%s has %0d lines, count.hex says %0d", path, lines, llr_beats));
 
-    path = $sformatf("build/rowshift/tests/cases/%s/cfg.hex", name);
+    path = $sformatf("tests/cases/%s/cfg.hex", name);
     require_file(path);
     for (int i = 0; i < SETS_MAX; i++)
       cfg_mem[i] = {1'b1, 32'h0};
@@ -252,7 +252,7 @@ module det_slice_tb;
     if (lines != set_count)
       fail($sformatf("%s has %0d lines for %0d channel sets", path, lines, set_count));
 
-    path = $sformatf("build/rowshift/tests/cases/%s/sym.hex", name);
+    path = $sformatf("tests/cases/%s/sym.hex", name);
     require_file(path);
     for (int i = 0; i < SYMBOLS_MAX; i++)
       sym_mem[i] = {1'b1, 32'h0};
