@@ -15,7 +15,6 @@ unset_dont_use $hold_cells
 set top_cell BUFx24_ASAP7_75t_SL
 set branch_cell BUFx16f_ASAP7_75t_SL
 set leaf_cell BUFx16f_ASAP7_75t_SL
-set macro_cell BUFx16f_ASAP7_75t_SL
 set small_gate ICGx5_ASAP7_75t_SL
 set large_gate ICGx8DC_ASAP7_75t_SL
 set small_gate_load 12.0
@@ -135,19 +134,45 @@ proc sink_items {iterms} {
   return [lmap iterm $iterms {concat [centre_of [$iterm getInst]] [list $iterm]}]
 }
 
-# MACRO CLOCK PINS
-# The macro clock pins come off core_clk before the tree is laid out. Each
-# gets a leaf driver of its own beside the pin, at the level of the gates, a
-# BUFx16f because the pin alone is 25 fF.
+# MACRO CLOCK GATES
+# Each macro clock pin has a gate of its own, which becomes a leaf of the
+# tree beside the pin. It is an ICGx8DC because the pin alone is 25 fF.
 set clock_net [[$block findBTerm core_clk] getNet]
-set macro_pins {}
 foreach iterm [$clock_net getITerms] {
   if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend macro_pins $iterm
-    $iterm disconnect
+    error "clock: macro pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on core_clk without a gate"
   }
 }
-puts "clock: [llength $macro_pins] macro clock pins taken off core_clk"
+set macro_pins {}
+set macro_gates [dict create]
+foreach iterm [loads_of $clock_net] {
+  set gate [$iterm getInst]
+  if {![is_gate $gate]} {
+    continue
+  }
+  set sinks [loads_of [[$gate findITerm GCLK] getNet]]
+  set pins {}
+  foreach load $sinks {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      lappend pins $load
+    }
+  }
+  if {[llength $pins] == 0} {
+    continue
+  }
+  if {[llength $sinks] != 1} {
+    error "clock: gate [$gate getName] drives a macro clock pin and [expr {[llength $sinks] - 1}] other pins"
+  }
+  set pin [lindex $pins 0]
+  set box [$pin getBBox]
+  $gate swapMaster [master $large_gate]
+  $gate setLocation [expr {([$box xMin] + [$box xMax] - [[$gate getMaster] getWidth]) / 2}] \
+    [expr {([$box yMin] + [$box yMax] - [[$gate getMaster] getHeight]) / 2}]
+  $gate setPlacementStatus PLACED
+  lappend macro_pins $pin
+  dict set macro_gates $gate 1
+}
+puts "clock: [llength $macro_pins] macro clock pins behind gates of their own"
 
 # CLOCK GATES
 # Every gate on core_clk drives its flops itself, with no buffer after it.
@@ -174,7 +199,7 @@ set clones 0
 set nested 0
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
-  if {$gated_net eq "NULL"} {
+  if {$gated_net eq "NULL" || [dict exists $macro_gates $gate]} {
     continue
   }
   set sinks [loads_of $gated_net]
@@ -233,17 +258,6 @@ foreach part [split_items [sink_items $ring_direct] $leaf_limit $leaf_span] {
     [lindex $item 2] connect $net
   }
   incr leaves
-}
-set count 0
-foreach iterm $macro_pins {
-  set box [$iterm getBBox]
-  set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set buffer [add_cell $macro_cell clock_macro_$count $point]
-  set net [new_net clock_macro_${count}_net]
-  [$buffer findITerm A] connect $clock_net
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  incr count
 }
 puts "clock: [llength $direct] ungated core flops and [llength $ring_direct] ring flops behind $leaves leaf buffers"
 

@@ -104,3 +104,72 @@ gds-check-bad:
 	done; \
 	if [ -n "$$failed" ]; then echo "gds-check-bad: the check passed$$failed"; exit 1; fi; \
 	echo "gds-check-bad: the check failed on both bad inputs"
+
+# MODEL CHECK
+# A FAIL line that a row of signoff/pending names is reported as that row's
+# listed miss. Each entry of MODEL_LISTED is ROW=PATTERN, where PATTERN
+# matches the row's FAIL lines, with [[:space:]] for a space. Any other FAIL line, a run that stops
+# before its verdict, a missing FIGURE line or a figure below its goal fails
+# the target. MODEL_CHECK_FLAGS=--break=STAGE perturbs the model for a
+# negative run.
+MODEL_CHECK_FLAGS ?=
+MODEL_WEAK_USER := model_weak_user=^FAIL[[:space:]]\((b|c)\)[[:space:]]weak:[[:space:]]user[[:space:]]5[^0-9]
+MODEL_RELAX_ARITHMETIC := model_relax_arithmetic=^FAIL[[:space:]]\(b\)[[:space:]](strong:[[:space:]]user[[:space:]][013]|wide:[[:space:]]user[[:space:]]0)[[:space:]]arithmetic
+MODEL_SINGULAR := model_singular_pairs=^FAIL[[:space:]]\(e\)[[:space:]]singular[[:space:]]
+
+# Goals of the model: the relaxed step must raise every channel case's
+# worst user by at least this much against ZF (release 1.3, from the model
+# study), and every pair must contract (release 1.4).
+DETECTION_GAIN_GOAL_DB := 1.0
+CONTRACTION_GOAL := 1.0
+
+# $(1) script, $(2) log, $(3) FIGURE names that the script must print,
+# $(4) listed rows, $(5) FIGURE=MIN goals, $(6) FIGURE=MAX goals, each met
+# only below its ceiling
+define model_check
+	@mkdir -p $(dir $(2))
+	@status=0; \
+	python3 $(1) $(MODEL_CHECK_FLAGS) > $(2) 2>&1 || status=$$?; \
+	cat $(2); \
+	failed=""; \
+	if ! tail -n 1 $(2) | grep -Eqx 'model check (passed|FAILED)'; then \
+	  failed="$$failed stopped(exit $$status)"; \
+	fi; \
+	for figure in $(3); do \
+	  grep -q "^FIGURE $$figure " $(2) || failed="$$failed no-FIGURE-$$figure"; \
+	done; \
+	for goal in $(5); do \
+	  value=$$(awk -v name="$${goal%%=*}" '$$1 == "FIGURE" && $$2 == name {print $$3}' $(2)); \
+	  if [ -z "$$value" ] || ! awk -v value="$$value" -v low="$${goal#*=}" 'BEGIN {exit !(value >= low)}'; then \
+	    echo "model check: $${goal%%=*} is $${value:-missing}, goal at least $${goal#*=}"; \
+	    failed="$$failed goal-$${goal%%=*}"; \
+	  fi; \
+	done; \
+	for goal in $(6); do \
+	  value=$$(awk -v name="$${goal%%=*}" '$$1 == "FIGURE" && $$2 == name {print $$3}' $(2)); \
+	  if [ -z "$$value" ] || ! awk -v value="$$value" -v high="$${goal#*=}" 'BEGIN {exit !(value < high)}'; then \
+	    echo "model check: $${goal%%=*} is $${value:-missing}, goal below $${goal#*=}"; \
+	    failed="$$failed goal-$${goal%%=*}"; \
+	  fi; \
+	done; \
+	grep '^FAIL ' $(2) > $(2).unlisted || true; \
+	for entry in $(foreach row,$(4),'$(row)'); do \
+	  row="$${entry%%=*}"; pattern="$${entry#*=}"; \
+	  grep -E "$$pattern" $(2).unlisted > $(2).listed || true; \
+	  if [ -s $(2).listed ] && grep -q "^$$row[[:space:]]" signoff/pending; then \
+	    sed "s/^FAIL /model check: listed miss $$row, /" $(2).listed; \
+	    grep -Ev "$$pattern" $(2).unlisted > $(2).rest || true; \
+	    mv $(2).rest $(2).unlisted; \
+	  fi; \
+	done; \
+	if [ -s $(2).unlisted ]; then \
+	  sed 's/^FAIL /model check: unlisted, /' $(2).unlisted; \
+	  failed="$$failed unlisted-FAIL"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "make $@ failed:$$failed"; exit 1; fi; \
+	echo "make $@ passed"
+endef
+
+.PHONY: model-check
+model-check:
+	$(call model_check,model/check_model.py,build/model-check/check_model.log,detection_gain_db weak_user_db contraction,$(MODEL_WEAK_USER) $(MODEL_RELAX_ARITHMETIC) $(MODEL_SINGULAR),detection_gain_db=$(DETECTION_GAIN_GOAL_DB),contraction=$(CONTRACTION_GOAL))
