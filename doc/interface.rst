@@ -253,14 +253,20 @@ modulo 4. In operation, at the first beat of each symbol, the set in use is
 at most three slots older than the symbol, and each set that the rules
 examine is at most two slots older or one slot newer.
 
-From a core reset until the first set is taken by rule 3, rule 4 does not
-apply, and a symbol whose slot differs from the examined set's is dropped
-as in rule 5. The streams therefore realign after a core reset when the
-first set stored after it is for a slot 0 to 3 slots after the slot of the
-first symbol, and the symbols of the slots before it are dropped. This
-covers the leads of two and three sets that the channel stream has in
-steady full-rate traffic. A channel stream that starts behind the sample
-stream after a core reset is not realigned.
+From a core reset until the first set is taken by rule 3, rule 4 is
+replaced. A symbol whose slot differs from the examined set's is dropped
+as in rule 5, and its ``(t - slot) mod 4`` is kept. The set is discarded as
+late only when a later symbol gives a smaller ``(t - slot) mod 4`` than the
+last dropped one, which means that the symbols have passed its slot.
+After a core reset the streams therefore realign when each set that the
+rules examine leads the symbols by 0 to 3 slots, or is passed by them in a
+step of at most three slots. This covers the leads of two and three sets
+that the channel stream has in steady full-rate traffic. A set that is 1
+to 3 slots behind the first symbol after a core reset cannot be told from
+one that leads by 3 to 1 slots, so it is used for the symbols four slots
+after its own, and every later set with it, until the next core reset. A
+source that restarts after a core reset must therefore not start the
+channel stream behind the sample stream.
 
 Configuration ring
 ------------------
@@ -399,8 +405,8 @@ After a core reset the core uses the reset values of ``MODULATION`` and
 again if it is valid. A ring reset clears the valid mark, so a core that
 asks after a ring reset keeps the word it has. The core never waits for the
 ring node for longer than the wait below, so a ring reset alone never
-stalls detection. After a core reset, Gram work starts only once the core
-has taken a pushed word, or 100 ``core_clk`` cycles after the core leaves
+stalls detection. After a core reset, Gram work starts only once a push
+from the ring node has reached the core, or 100 ``core_clk`` cycles after the core leaves
 reset, whichever comes first. A valid committed word reaches the core
 within those 100 cycles, so a set is bound to the committed word whenever
 the ring node holds a valid one. ``ring_clk`` may stop while the core

@@ -526,9 +526,81 @@ foreach part [split_items [sink_items [loads_of $ring_net]] $branch_limit $branc
 puts "clock: ring_clk drives $ring_branches branch buffers"
 
 detailed_placement
-foreach buffer $top_buffers {
-  $buffer setPlacementStatus FIRM
+
+# STRAP COLUMNS
+# The M7 straps run every 3 um in x (0.544 um wide), and the M6 straps every
+# 3 um in y. A pin of a top net where the two cross has no free track on
+# either layer above it, so the router gives up the net's spacing rule to
+# reach it (GRT-0273 on a tap's branch buffer and an H buffer's load in
+# the first tree of this RTL). A cell with such a pin moves sideways, a
+# site at a time, until each of its top-net pins is at least
+# strap_clear um from a strap's centre in x. Every cell on a top net then
+# stays where it is.
+set strap_clear 0.5
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+proc strap_distance {x} {
+  set offset [expr {fmod($x / double($::dbu), 3.0)}]
+  return [expr {min($offset, 3.0 - $offset)}]
 }
+
+proc top_pin_xs {inst} {
+  set xs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+  return $xs
+}
+
+proc strap_clear_at {xs shift} {
+  foreach x $xs {
+    if {[strap_distance [expr {$x + $shift}]] < $::strap_clear} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set top_cells_placed {}
+foreach net $top_nets_planned {
+  foreach iterm [$net getITerms] {
+    dict set top_cells_placed [[$iterm getInst] getName] [$iterm getInst]
+  }
+}
+set moved 0
+dict for {name inst} $top_cells_placed {
+  set xs [top_pin_xs $inst]
+  if {[strap_clear_at $xs 0]} {
+    continue
+  }
+  set shift ""
+  for {set step 1} {$step <= 60 && $shift eq ""} {incr step} {
+    foreach sign {1 -1} {
+      if {$shift eq "" && [strap_clear_at $xs [expr {$sign * $step * $site_width}]]} {
+        set shift [expr {$sign * $step * $site_width}]
+      }
+    }
+  }
+  if {$shift eq ""} {
+    error "clock: no place clear of the straps for $name"
+  }
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $shift}] $y
+  incr moved
+}
+foreach inst [dict values $top_cells_placed] {
+  $inst setPlacementStatus FIRM
+}
+detailed_placement
+dict for {name inst} $top_cells_placed {
+  if {![strap_clear_at [top_pin_xs $inst] 0]} {
+    error "clock: $name has a top-net pin under an M7 strap after legalization"
+  }
+}
+puts "clock: $moved cells on top nets moved clear of the M7 straps"
 global_connect
 
 # ROUTING OF THE TOP

@@ -28,6 +28,123 @@ proc report_eco_timing {label} {
 }
 report_eco_timing "routed, func"
 
+# DELAY CELL TRIM
+# The tree and global route stages repair hold on estimated wires, and with
+# the routed wires many of their delay cells are no longer needed. A delay
+# cell is taken out where the worst hold path through it keeps the hold
+# margin below without it, in func and in shift with scan_en free. A chain
+# is a run of delay cells each of whose outputs feeds only the next. Its
+# paths are the same at every cell, so the slack of its worst path, less
+# the delay already taken out above it, is shared out from its last cell
+# upwards.
+set hold_margin 15
+proc is_delay_cell {inst} {
+  return [expr {$inst ne "" && [string match HB*xp67_* [[$inst getMaster] getName]]}]
+}
+
+proc pin_net {inst pin} {
+  return [[$inst findITerm $pin] getNet]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set delay_cells {}
+foreach inst [$block getInsts] {
+  if {[is_delay_cell $inst]} {
+    lappend delay_cells $inst
+  }
+}
+array set cell_slack {}
+array set cell_delay {}
+foreach inst $delay_cells {
+  set in [get_pins [$inst getName]/A]
+  set out [get_pins [$inst getName]/Y]
+  set rise [expr {[get_property $out arrival_min_rise] - [get_property $in arrival_min_rise]}]
+  set fall [expr {[get_property $out arrival_min_fall] - [get_property $in arrival_min_fall]}]
+  set cell_delay($inst) [expr {max($rise, $fall)}]
+  set cell_slack($inst) [get_property $out slack_min]
+}
+uplevel #0 [list source $flow_root/constraints/shift.sdc]
+unset_case_analysis [get_ports scan_en]
+foreach inst $delay_cells {
+  set cell_slack($inst) [expr {min($cell_slack($inst), [get_property [get_pins [$inst getName]/Y] slack_min])}]
+}
+read_constraints
+
+set chains {}
+foreach inst $delay_cells {
+  set driver [driver_of [pin_net $inst A]]
+  if {[is_delay_cell $driver] && [llength [input_loads [pin_net $driver Y]]] == 1} {
+    continue
+  }
+  set chain [list $inst]
+  while {1} {
+    set loads [input_loads [pin_net [lindex $chain end] Y]]
+    if {[llength $loads] != 1 || ![is_delay_cell [[lindex $loads 0] getInst]]} {
+      break
+    }
+    lappend chain [[lindex $loads 0] getInst]
+  }
+  lappend chains $chain
+}
+
+# Upstream chains first, since their removed delay comes off every chain
+# below them.
+array set above {}
+set trimmed {}
+set pending $chains
+while {[llength $pending] > 0} {
+  set waiting {}
+  foreach chain $pending {
+    set driver [driver_of [pin_net [lindex $chain 0] A]]
+    set upstream 0.0
+    if {[is_delay_cell $driver]} {
+      if {![info exists above($driver)]} {
+        lappend waiting $chain
+        continue
+      }
+      set upstream $above($driver)
+    }
+    set slack INF
+    foreach inst $chain {
+      set slack [expr {min($slack, $cell_slack($inst))}]
+    }
+    set budget [expr {$slack - $hold_margin - $upstream}]
+    set removed 0.0
+    foreach inst [lreverse $chain] {
+      if {$removed + $cell_delay($inst) > $budget} {
+        break
+      }
+      set removed [expr {$removed + $cell_delay($inst)}]
+      lappend trimmed $inst
+    }
+    set above([lindex $chain end]) [expr {$upstream + $removed}]
+  }
+  if {[llength $waiting] == [llength $pending]} {
+    error "eco trim: delay cell chains in a loop"
+  }
+  set pending $waiting
+}
+puts [format "eco trim: %d of %d delay cells in %d chains go at a hold margin of %d ps" \
+  [llength $trimmed] [llength $delay_cells] [llength $chains] $hold_margin]
+
 # NEED
 # The tree and global route stages repair hold in both modes with a margin,
 # and slew and load with a margin. The ECO adds cells only where the routed
@@ -70,7 +187,7 @@ proc clock_slew_misses {} {
 set clock_misses [clock_slew_misses]
 puts "eco need: func hold FF/SS $func_hold, shift hold FF/SS $shift_hold, slew and load misses $misses,\
   clock pins over $clock_slew_limit ps at SS [llength $clock_misses]"
-set needed [expr {$misses + [llength $clock_misses] > 0}]
+set needed [expr {$misses + [llength $clock_misses] + [llength $trimmed] > 0}]
 foreach slack [concat $func_hold $shift_hold] {
   if {$slack eq "INF"} {
     error "eco need: a hold figure has no path"
@@ -94,6 +211,24 @@ foreach inst [$block getInsts] {
 # take the sites that the new cells need.
 remove_fillers
 global_route -start_incremental
+
+# A removed cell's loads move to its input net, which is routed again.
+set trim_nets {}
+foreach inst $trimmed {
+  set in_net [pin_net $inst A]
+  set out_net [pin_net $inst Y]
+  if {[llength [$out_net getBTerms]] > 0} {
+    error "eco trim: [$inst getName] drives a port"
+  }
+  foreach iterm [input_loads $out_net] {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  lappend trim_nets [$in_net getName]
+}
+report_eco_timing "after the trim, func"
 
 # test_mode has its buffer tree from the place stage (flow/place_detail.tcl).
 
@@ -147,7 +282,6 @@ foreach miss $clock_misses {
 # extraction and the new cells' estimated wires: with 5 ps, the worst
 # endpoint (a Gram memory's write data) came out at -3.6 ps at FF after
 # the incremental route and extraction.
-set hold_margin 15
 proc repair_hold {label} {
   repair_timing -hold -hold_margin $::hold_margin
   uplevel #0 [list source $::flow_root/constraints/shift.sdc]
@@ -298,6 +432,12 @@ foreach inst [$block getInsts] {
   }
 }
 close $channel
+foreach name $trim_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -306,8 +446,8 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 global_connect
-puts [format "eco: %d cells added (%.2f um2), %d resized, %d nets to route again" $added \
-  [expr {double($added_area) / $dbu / $dbu}] $resized [dict size $touched]]
+puts [format "eco: %d cells added (%.2f um2), %d resized, %d taken out, %d nets to route again" $added \
+  [expr {double($added_area) / $dbu / $dbu}] $resized [llength $trim_nets] [dict size $touched]]
 report_eco_timing "before routing, func"
 
 write_db $design_dir/8_eco.odb

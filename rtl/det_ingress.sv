@@ -156,6 +156,8 @@ module det_ingress
 
   // SAMPLE FRAMING AND SLOT RULES
   logic       samp_hunt;         // discarding up to the next first-beat flag
+  logic       age_seen;          // a symbol dropped or a set passed since the reset
+  logic [1:0] last_age;          // the age of that set at that symbol
   logic       sym_active;        // inside a detected symbol
   logic [3:0] beat_count;
   logic [1:0] subcarrier_count;  // subcarrier of the group
@@ -188,7 +190,10 @@ module det_ingress
 
   // Until a set is taken after a reset, every stored set is taken to lead
   // the samples, because a 2-bit slot number cannot tell a set two slots
-  // ahead from one two slots late. A mismatch then drops the symbol.
+  // ahead from one two slots late. A mismatch then drops the symbol, and
+  // the set is late only once the symbols have passed its slot, which shows
+  // as a fall of its age. The age of a passed set is kept, since the next
+  // set is passed too when its age is smaller.
   always_comb begin
     samp_drop = 1'b0;
     samp_write = 1'b0;
@@ -206,6 +211,8 @@ module det_ingress
         do_switch = 1'b1;
       end else if (candidate_valid && use_valid && (candidate_age == 2'd1 || candidate_age == 2'd2)) begin
         do_discard_set = 1'b1;
+      end else if (candidate_valid && !use_valid && age_seen && candidate_age < last_age) begin
+        do_discard_set = 1'b1;
       end else if (candidate_valid) begin
         samp_drop = 1'b1;
         do_drop_symbol = 1'b1;
@@ -217,6 +224,20 @@ module det_ingress
 
   // Framing is checked on detected beats only, one count per beat.
   assign framing_fault = samp_write && (samp_first != sym_start || samp_last != sym_end);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      age_seen <= 1'b0;
+    end else if ((do_drop_symbol || do_discard_set) && !use_valid) begin
+      age_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (do_drop_symbol || do_discard_set) begin
+      last_age <= candidate_age;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -528,8 +549,8 @@ module det_ingress
   always_ff @(posedge clk) begin
     if (rst) begin
       older_pair <= 1'b0;
-    end else if (set_keep && pair_state[~chan_pair] != PAIR_STORED) begin
-      older_pair <= chan_pair;
+    end else if (set_keep) begin
+      older_pair <= (pair_state[~chan_pair] == PAIR_STORED) ? ~chan_pair : chan_pair;
     end
   end
 
