@@ -69,13 +69,13 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=cfgchange",
+      "+test=cfgchange,double_drop_200",
       "+test=fullscale",
-      "+test=strong_weak",
-      "+test=ring",
-      "+test=realign",
+      "+test=strong_weak,double_drop_100",
+      "+test=ring,double_drop",
+      "+test=realign,steady_reset",
       "+test=wide",
-      "+test=reset_cfg"
+      "+test=reset_cfg,reset_bind"
     ]
   },
   "spec": "doc/plan.rst",

@@ -9,7 +9,10 @@ with ``$readmemh`` from the project root. It runs in Verilator
 (``--binary --timing``) for sign-off, and Icarus (``-g2012``) accepts it
 as well. Each run is chosen by ``+test=NAME`` and takes the core
 period from ``+period_ns`` (1.0 ns if absent). ``ring_clk`` runs at
-10 ns.
+10 ns. Sign-off takes at most twelve runs, so a comma-separated list
+(``+test=ring,double_drop``) runs several tests one after the other in one
+simulation. A test that follows another starts with a core reset and sets
+the sources and the sink itself.
 
 Testbench
 ---------
@@ -27,6 +30,11 @@ Testbench
   first beat after each core reset and nowhere else. It also checks that
   ``m_llr`` keeps ``tvalid`` and its beat while stalled, and that no
   handshake output is unknown once reset has acted.
+- The bench predicts the symbols kept after a cut with its own model of
+  the slot rules in *Eupen-DET interface* (section Slots and channel
+  sets). From a core reset until the first set is taken, a set that does
+  not match drops the symbol, and it is discarded as late only when its
+  ``(t - slot) mod 4`` falls below the one last kept.
 - The reset monitors check the windows that *Eupen-DET interface*
   (section Resets) gives for each domain, with edges counted from the pin
   change. ``s_samp_tready``, ``s_chan_tready`` and ``m_llr_tvalid`` must
@@ -59,6 +67,8 @@ do not show that moment. We therefore keep commits well away from it:
 - After a core reset the first channel beat is offered at once, but the
   rest of the set waits for the status registers. The set is then stored
   well after the 100 cycles that the pushed word can take to arrive.
+  Only ``reset_bind`` sends a whole set from edge 4, because it tests the
+  wait for the pushed word.
 
 The workload prints ``FIGURE subcarrier_cycles``, the core cycles from
 the first LLR beat of the second slot to the last beat divided by the
@@ -165,13 +175,77 @@ Runs
        reach the core.
      - DR-4
      - pass
+   * - ``steady_reset``, after ``realign``
+     - steady
+     - Ten slots (0 to 9), each with a set of one bundle and three
+       symbols, both sources at full rate and the sink always ready. Set n
+       is in use, set n+1 stored and set n+2 waits at ``s_chan``. A core
+       reset of 5 cycles in the second symbol of slot 1 finds the first two
+       beats of set 3 in the input buffer, so set 4 is the first whole set
+       and 7 symbols are dropped. A second one in slot 5, with set 7 held
+       back until then, leaves set 7 whole and drops 4 symbols. Neither
+       source restarts. Every symbol is checked against its own slot's set,
+       ``STAT_DROPPED`` after each reset, and every beat must be sent and
+       received. A clean restart then sends sets 5 and 7 and the symbols of
+       slots 4, 6 and 7, so the symbols pass set 5 before any set is taken
+       (6 symbols and 1 set dropped).
+     - slot rules after a core reset
+     - pass
+   * - ``reset_bind``, after ``reset_cfg``
+     - bind
+     - ``MODULATION`` 0xFFFF and ``NOISE`` 0x0C5B committed, then a core
+       reset 20 ring cycles later, held for 60, 101, 124, 147 and 160
+       cycles in turn. A set of one bundle and its symbol start at edge 4
+       after each, and every LLR beat must carry the committed word.
+     - binding after a core reset
+     - pass
+   * - ``double_drop``, ``double_drop_100`` and ``double_drop_200``,
+       after ``ring``, ``strong_weak`` and ``cfgchange``
+     - late_sets
+     - Set A (slot 1, two bundles) is in use with its symbol sent, set B
+       (slot 2, two bundles) stored with its Gram work beside that symbol,
+       and sets C (slot 3) and D (slot 0) of one bundle wait. A symbol of
+       slot 0 follows A's last sample beat after 0 to 3,000 cycles in steps
+       of 100, every third delay in each run. B and C are discarded as late
+       (``STAT_DROPPED`` 0x0200), and the symbol must carry D's own LLRs.
+     - abandoned Gram work
+     - pass
 
 Every run passes on the RTL in Verilator. The twelve runs simulate
-about 206 us together and take 5 to 8 s. In Icarus on the same RTL,
-``ring``, ``ring_reset``, ``cfgchange``, ``fullscale``, ``strong_weak``
-and ``reset_cfg`` pass, ``backpressure`` and ``modall`` fail (see below),
-and ``workload``, ``core_reset``, ``realign`` and ``wide`` had not
-finished after 15 minutes, with no error up to then.
+about 573 us together and take 11 to 14 s of processor time in
+sign-off's build, depending on the load of the machine. Of this,
+``steady_reset`` takes 44 us (about 0.8 s), ``reset_bind`` 19 us (0.3 to
+0.5 s) and each part of ``double_drop`` 88 to 97 us (1.4 to 2.6 s). In an
+earlier Icarus run, ``ring``, ``ring_reset``, ``cfgchange``,
+``fullscale``, ``strong_weak`` and ``reset_cfg`` passed, ``backpressure``
+and ``modall`` failed (see below), and ``workload``, ``core_reset``,
+``realign`` and ``wide`` had not finished after 15 minutes, with no error
+up to then. ``steady_reset``, ``reset_bind`` and ``double_drop`` have not
+been run in Icarus.
+
+The new tests fail on the RTL of commit e613e8d, from before the slot
+rules after a core reset, the binding wait and the abandoned Gram work
+were mended:
+
+- ``steady_reset``: the third symbol of slot 1 after the first reset is
+  detected (with set 5, whose slot number is also 1) where it must be
+  dropped, ``STAT_DROPPED`` reads 0x0100 against 0x0007, and the sample
+  stream stops at beat 3,458 of 11,520.
+- ``reset_bind``: LLR beat 0 is 0x00000000085f against 0x7d20507df85f,
+  the set having bound QPSK and noise 0x0100.
+- ``double_drop``: D's symbol has 133 of its 192 beats wrong at delays of
+  900, 1,300, 1,400 and 1,500 cycles, so each of the three parts fails.
+
+The clean restart at the end of ``steady_reset`` fails on the RTL of
+commit 6ab4001, which never discards a set before the first take, so the
+LLR stream stops at beat 0 of 576. On the current RTL, the position checks
+of ``steady_reset`` fail when set 3 is held back as well, and the drop
+count of ``double_drop`` fails when set C is left out of the channel
+stream (0x0100 against 0x0200).
+
+On the current RTL, B's Gram work is still running when B is discarded
+for delays up to 1,300 cycles. From 1,400 cycles it has finished, and from
+1,600 cycles the Gram work of C is under way when D is stored.
 
 Each check was seen to fail once. We wrapped the RTL in a fault layer at
 the ports, outside the repository, and broke one thing at a time: a
@@ -401,10 +475,12 @@ Open points
   descriptor. The enable is now formed in an ``assign``, and all 12 runs
   pass in Icarus. Icarus elaborates the RTL for about four minutes, so the
   four-state run has a short stimulus of its own.
-- Not checked: a set bound to the reset values because its Gram work
-  starts within 100 cycles of a core reset (no case uses the reset
-  values), a set of 512 beats without ``tlast``, saturation of the status
-  counters, wrap of ``STAT_SYMBOLS`` and of the commit count, and
+- Not checked: LLRs of a set bound to the reset values because the ring
+  node holds no valid word (``reset_cfg`` reads only the status
+  registers), a set of 512 beats without ``tlast``, saturation of the
+  status counters, wrap of ``STAT_SYMBOLS`` and of the commit count, and
   ``LANES`` below 8.
 - The bench's own reading of the slot rules decides which symbols it
-  expects after a cut.
+  expects after a cut. ``steady_reset`` covers leads of two and three
+  sets after a core reset. Leads of 0 and 1 in full-rate traffic, and a
+  channel stream that starts behind the sample stream, are not run.

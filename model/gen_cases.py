@@ -559,6 +559,31 @@ def case_singular():
     return case
 
 
+# Every set carries the reset word (QPSK, noise 0x0100), so the word that a
+# set binds after a core reset cannot change its LLRs. The channels are
+# scaled down to that noise.
+def case_steady():
+    configs = [([QPSK] * 8, 0x0100)] * 10
+    amplitudes = [spread(1401 + slot, 8, 14) for slot in range(10)]
+    return make_case(114, 1, list(range(10)), 3, configs, amplitudes)
+
+
+def case_bind():
+    rms = spread(1501, 230, 280)
+    return make_case(115, 1, [0], 1, [([QAM256] * 8, 0x0C5B)], [rms])
+
+
+# Sets A and B of two bundles, then C and D of one, for slots 1 to 4.
+def case_late_sets():
+    codes = [QAM16, QAM64, QPSK, QAM256, QAM64, QAM16, QAM256, QPSK]
+    noise = noise_for(240, 28)
+    wide = make_case(116, 2, [1, 2], 1, [(codes, noise)] * 2,
+                     [spread(1601, 150, 300), spread(1602, 150, 300)])
+    narrow = make_case(117, 1, [3, 4], 1, [(codes, noise)] * 2,
+                       [spread(1603, 150, 300), spread(1604, 150, 300)])
+    return {key: wide[key] + narrow[key] for key in ("sets", "symbols", "sent", "clipped", "fields")}
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "short": case_short,
@@ -573,6 +598,9 @@ CASE_BUILDERS = {
     "smalldet": case_smalldet,
     "branch": case_branch,
     "singular": case_singular,
+    "steady": case_steady,
+    "bind": case_bind,
+    "late_sets": case_late_sets,
 }
 
 

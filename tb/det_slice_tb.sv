@@ -788,7 +788,9 @@ module det_slice_tb;
       plan_add_symbol(s);
   endtask
 
-  // The slot rules of the ingress, applied to the sets and symbols that will be offered after a cut.
+  // The slot rules of the ingress, applied from a core reset to the sets and symbols that will be
+  // offered after it. Until the first set is taken, a set that does not match drops the symbol, and
+  // it is discarded as late only when its distance to a symbol falls below the last one kept.
   int order_sets [SETS_MAX];
   int order_set_count = 0;
   int order_symbols [SYMBOLS_MAX];
@@ -801,10 +803,12 @@ module det_slice_tb;
     int next_set;
     int candidate;
     int distance;
+    int last_distance;
     bit settled;
     bit starved;
     in_use = -1;
     next_set = 0;
+    last_distance = -1;
     starved = 1'b0;
     for (int i = 0; i < order_symbol_count && !starved; i++) begin
       settled = 1'b0;
@@ -820,11 +824,13 @@ module det_slice_tb;
           if (distance == 0) begin
             in_use = candidate;
             next_set++;
-          end else if (distance == 3) begin
+          end else if (in_use >= 0 ? distance == 3 : distance >= last_distance) begin
             expected_dropped_symbols++;
+            last_distance = distance;
             settled = 1'b1;
           end else begin
             expected_dropped_sets++;
+            last_distance = distance;
             next_set++;
           end
         end
@@ -1403,6 +1409,168 @@ module det_slice_tb;
     check_status(16'h0000, 16'h0000);
   endtask
 
+  // A run can follow another in one simulation, so it sets the sources and the sink itself.
+  task automatic bench_defaults();
+    chan_gap_pct = 0;
+    samp_gap_pct = 0;
+    sink_ready_pct = 100;
+    chan_skip_from = -1;
+    chan_skip_to = -1;
+    chan_cut_at = -1;
+    samp_skip_from = -1;
+    samp_skip_to = -1;
+  endtask
+
+  // Core reset of 5 cycles in the second symbol of a slot, with both sources going on where they
+  // were. The set two slots ahead either waits with its first beats in the input buffer or has
+  // not been offered yet.
+  task automatic steady_cut(input int slot, input bit buffered);
+    int symbol;
+    int next_set;
+    int cut_chan;
+    int cut_samp;
+    symbol = set_first_symbol[slot];
+    next_set = slot + 2;
+    wait_samp(symbol_start[symbol] + 192, $sformatf("second symbol of slot %0d", slot));
+    core_reset_assert();
+    cut_chan = chan_index;
+    cut_samp = samp_index;
+    $display("steady_reset: core reset in slot %0d at channel beat %0d, sample beat %0d, LLR beat %0d",
+             slot, cut_chan, cut_samp, plan_position);
+    if (cut_samp <= symbol_start[symbol] || cut_samp >= symbol_end[symbol])
+      fail($sformatf("steady_reset: the reset falls outside the second symbol of slot %0d", slot));
+    if (buffered && (cut_chan <= set_start[next_set] || cut_chan >= set_end[next_set]))
+      fail($sformatf("steady_reset: channel set %0d should have beats in the input buffer", next_set));
+    if (!buffered && cut_chan != set_start[next_set])
+      fail($sformatf("steady_reset: channel set %0d should not have been offered yet", next_set));
+    if (!buffered)
+      chan_limit = chan_beats;
+
+    order_set_count = 0;
+    for (int k = 0; k < set_count; k++)
+      if (set_start[k] >= cut_chan)
+        order_sets[order_set_count++] = k;
+    order_symbol_count = 0;
+    for (int s = 0; s < symbol_count; s++)
+      if (symbol_start[s] >= cut_samp)
+        order_symbols[order_symbol_count++] = s;
+    expected_dropped_symbols = 0;
+    expected_dropped_sets = 0;
+    plan_clear();
+    plan_by_slot_rules();
+
+    @(posedge core_clk);
+    core_reset_release();
+    check_first_cycle(1'b1, 1'b1);
+  endtask
+
+  task automatic run_steady_reset();
+    watchdog_cycles = core_cycle + 60000;
+    bench_defaults();
+    load_case("steady");
+    commit_config(cfg_mem[0][31:16], cfg_mem[0][15:0]);
+
+    // clean start, set 7 held back for the second reset
+    core_reset_assert();
+    plan_all();
+    restart_sources(0, set_end[6], 0, samp_beats);
+    core_reset_release();
+    check_first_cycle(1'b1, 1'b1);
+
+    // lead of three sets
+    steady_cut(1, 1'b1);
+    wait_symbols(3, "slot 4 after the first reset");
+    ring_idle(20);
+    ring_expect(REG_STAT_FRAMING, 16'h0000, "STAT_FRAMING after the first reset");
+    ring_expect(REG_STAT_DROPPED, {expected_dropped_sets[7:0], expected_dropped_symbols[7:0]},
+                "STAT_DROPPED after the first reset");
+
+    // lead of two sets
+    steady_cut(5, 1'b0);
+    finish_stream();
+    if (chan_index != chan_beats || samp_index != samp_beats)
+      fail($sformatf("steady_reset: sources stopped at channel beat %0d of %0d, sample beat %0d of %0d",
+                     chan_index, chan_beats, samp_index, samp_beats));
+    check_status(16'h0000, {expected_dropped_sets[7:0], expected_dropped_symbols[7:0]});
+
+    // Clean restart with sets 5 and 7 and the symbols of slots 4, 6 and 7. The symbols pass set 5
+    // before any set is taken, so it is discarded, and set 7 then leads them.
+    core_reset_assert();
+    order_set_count = 0;
+    order_sets[order_set_count++] = 5;
+    order_sets[order_set_count++] = 7;
+    order_symbol_count = 0;
+    for (int s = set_first_symbol[4] - 1; s < set_first_symbol[8] - 1; s++)
+      if (symbol_slot[s] != set_slot[5])
+        order_symbols[order_symbol_count++] = s;
+    expected_dropped_symbols = 0;
+    expected_dropped_sets = 0;
+    plan_clear();
+    plan_by_slot_rules();
+    chan_skip_from = set_start[6];
+    chan_skip_to = set_end[6];
+    samp_skip_from = symbol_start[set_first_symbol[5] - 1];
+    samp_skip_to = symbol_start[set_first_symbol[6] - 1];
+    restart_sources(set_start[5], set_end[7], symbol_start[set_first_symbol[4] - 1],
+                    symbol_start[set_first_symbol[8] - 1]);
+    core_reset_release();
+    check_first_cycle(1'b1, 1'b1);
+    finish_stream();
+    check_status(16'h0000, {expected_dropped_sets[7:0], expected_dropped_symbols[7:0]});
+  endtask
+
+  // Reset lengths below and above the 100 cycles of the binding wait, at several phases of ring_clk.
+  task automatic run_reset_bind();
+    int lengths [5] = '{60, 101, 124, 147, 160};
+    watchdog_cycles = core_cycle + 30000;
+    bench_defaults();
+    load_case("bind");
+    foreach (lengths[i]) begin
+      commit_config(cfg_mem[0][31:16], cfg_mem[0][15:0]);
+      ring_idle(20);
+      core_reset_assert();
+      plan_clear();
+      plan_add_symbol(0);
+      repeat (lengths[i] - 6) @(posedge core_clk);
+      restart_sources(0, set_end[0], 0, symbol_end[0]);
+      core_reset_release();
+      check_first_cycle(1'b1, 1'b1);
+      finish_stream();
+      check_status(16'h0000, 16'h0000);
+    end
+  endtask
+
+  // Set A in use with its symbol sent, set B stored with its Gram work running, C and D waiting.
+  // A symbol of D's slot then discards B and C as late, and D must come through with its own
+  // estimates whatever B's Gram work had done. The delays from 0 to 3000 cycles in steps of 100 are
+  // shared out over three runs, each taking every third one from its first delay.
+  task automatic run_double_drop(input int first_delay);
+    watchdog_cycles = core_cycle + 14000 * ((3000 - first_delay) / 300 + 1);
+    bench_defaults();
+    load_case("late_sets");
+    commit_config(cfg_mem[0][31:16], cfg_mem[0][15:0]);
+    for (int delay = first_delay; delay <= 3000; delay += 300) begin
+      core_reset_assert();
+      plan_clear();
+      plan_add_symbol(0);
+      plan_add_symbol(3);
+      restart_sources(0, set_start[0] + 1, symbol_start[0], symbol_end[0]);
+      core_reset_release();
+      check_first_cycle(1'b1, 1'b1);
+      wait_core_config(cfg_mem[0][31:16], cfg_mem[0][15:0], "word pulled after core reset");
+      chan_limit = chan_beats;
+
+      wait_samp(symbol_end[0], "symbol of set A");
+      repeat (delay) @(posedge core_clk);
+      $display("double_drop: symbol of set D %0d cycles after the symbol of set A", delay);
+      samp_restart_index = symbol_start[3];
+      samp_limit = symbol_end[3];
+      samp_restart_request++;
+      finish_stream();
+      check_status(16'h0000, 16'h0200);
+    end
+  endtask
+
   // WATCHDOG
   always @(posedge core_clk) begin
     if (core_cycle > watchdog_cycles) begin
@@ -1412,8 +1580,31 @@ module det_slice_tb;
     end
   end
 
+  task automatic run_test(input string name);
+    $display("test %s at cycle %0d", name, core_cycle);
+    if (name == "workload") run_workload();
+    else if (name == "modall") run_modall();
+    else if (name == "backpressure") run_backpressure();
+    else if (name == "core_reset") run_core_reset();
+    else if (name == "ring_reset") run_ring_reset();
+    else if (name == "cfgchange") run_cfgchange();
+    else if (name == "fullscale") run_fullscale();
+    else if (name == "strong_weak") run_strong_weak();
+    else if (name == "ring") run_ring();
+    else if (name == "realign") run_realign();
+    else if (name == "wide") run_wide();
+    else if (name == "reset_cfg") run_reset_cfg();
+    else if (name == "steady_reset") run_steady_reset();
+    else if (name == "reset_bind") run_reset_bind();
+    else if (name == "double_drop") run_double_drop(0);
+    else if (name == "double_drop_100") run_double_drop(100);
+    else if (name == "double_drop_200") run_double_drop(200);
+    else fail($sformatf("unknown test %s", name));
+  endtask
+
   // MAIN
   initial begin
+    int first;
     case_name = "none";
     if (!$value$plusargs("test=%s", test_name))
       test_name = "none";
@@ -1427,19 +1618,14 @@ module det_slice_tb;
     ring_idle(4);
     repeat (8) @(posedge core_clk);
 
-    if (test_name == "workload") run_workload();
-    else if (test_name == "modall") run_modall();
-    else if (test_name == "backpressure") run_backpressure();
-    else if (test_name == "core_reset") run_core_reset();
-    else if (test_name == "ring_reset") run_ring_reset();
-    else if (test_name == "cfgchange") run_cfgchange();
-    else if (test_name == "fullscale") run_fullscale();
-    else if (test_name == "strong_weak") run_strong_weak();
-    else if (test_name == "ring") run_ring();
-    else if (test_name == "realign") run_realign();
-    else if (test_name == "wide") run_wide();
-    else if (test_name == "reset_cfg") run_reset_cfg();
-    else fail($sformatf("unknown test %s", test_name));
+    // A comma-separated list runs one test after the other.
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        run_test(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
 
     finish_run();
   end
