@@ -3,15 +3,26 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second set of cases was worked through
-the plan later. The changes of releases 1.3 (rows RX), 1.4 (rows RY) and
-1.5 (rows RZ) were each reviewed the same way, from the requirements, the section
-Fixed-point algorithm and the change's plan. The macro clock gating of
-release 1.6 (rows RG) was reviewed from the requirements, the sections
-Memories, Clocks, resets and modes, Scan, Test structures and Clock tree,
-and the change's plan. Each row below is a failing case that held for the plan,
-with its severity, the fix in the specification, and the bench run,
-assertion or flow run that covers it. Bench runs are named by their
-``+test`` plusarg (see ``testplan.rst``).
+the plan later. The relaxed pair step (rows RX), the scaled clamp (rows
+RY) and the part shift for each row (rows RZ) were each reviewed the same
+way before they were built, from the requirements, the section Fixed-point
+algorithm and the change's plan. The macro clock gates (rows RG) were
+reviewed from the requirements, the sections Memories, Clocks, resets and
+modes, Scan, Test structures and Clock tree, and the change's plan. All
+four are part of the RTL. The mends of the slot rules after a core reset,
+of the binding after a core reset and of the credit of abandoned Gram work
+(rows RM) were reviewed from the requirements, *Eupen-DET interface* and
+the change, with a testbench of the reviewer's own that tracks each set's
+and symbol's slot beyond 2 bits. Each row below is a failing case that held
+for the plan, with its severity, the fix in the specification, and the
+bench run, assertion, check or flow run that covers it. Bench runs are
+named by their ``+test`` plusarg (see ``testplan.rst``), and ``make
+bench`` and ``make mutants`` run those that the bench entry of
+``design.json`` lists. The hand-written mutants of
+the changed logic (``eco/*_mutants.toml``) and the studies ``--study
+contraction`` and ``--study rowshift`` of ``model/relaxation.py`` named
+below read the patched copies of commit ``4c30ce6`` and run at that
+commit. They are not part of the build.
 
 .. list-table::
    :header-rows: 1
@@ -117,10 +128,12 @@ assertion or flow run that covers it. Bench runs are named by their
        since the ECO's hold repair with 15 ps of margin after the route adds
        2,986, of which 2,061 are in front of scan inputs and 709 in front of
        macro inputs (run record *Macro clocks and hold cells of release
-       1.5: measurements*). Release 1.6 takes out 2,698 delay cells whose
-       paths keep 10 ps without them and adds 156, 3,937 cells of 401.8 um2 in all,
-       within the budget
-       (run record *Macro clock gating: ECO*, ``make gating-hold-cells``)
+       1.5: measurements*). Release 1.6 took out 2,698 delay cells whose
+       paths kept 10 ps without them and added 156, 3,937 cells of
+       401.8 um2 in all, within the budget (run record *Macro clock
+       gating: ECO*). The flow's ECO stage takes out every delay cell
+       whose paths keep 15 ps without it, and ``make hold-cells`` in
+       ``make signoff`` fails above 5,000
    * - DR-11
      - Straps at a 10 um pitch drop 19 to 24 mV against 21 mV, and wider
        straps exceed a quarter of M6 and M7.
@@ -149,25 +162,34 @@ assertion or flow run that covers it. Bench runs are named by their
        work, and a pull after the reset loads reset values that were never
        committed.
      - serious
-     - The core never waits for the ring node. A ring reset clears the
-       committed word's valid mark, and the core keeps its newest valid
-       word.
-     - ``ring_reset``, ``reset_cfg``
+     - The core waits for the ring node only after a core reset, for at
+       most 100 cycles. Gram work then starts at the first pushed word or
+       100 cycles after the core leaves reset, whichever comes first, so a
+       ring reset alone never stalls it. A ring reset clears the committed
+       word's valid mark, and the core keeps its newest valid word.
+     - ``ring_reset``, ``reset_cfg``, ``reset_bind`` (core resets of 101
+       to 160 cycles, set accepted from edge 4 bound to the committed
+       word)
    * - R2-2
      - After a core reset alone, nothing in the channel stream names its
        slot, so every later slot is paired with the wrong set.
      - serious
      - Both input streams carry the slot number and a first-beat flag in
        ``tuser``. The ingress realigns by the matching rules of the
-       interface note.
-     - ``realign``
+       interface note. Until the first set is taken after a core reset, no
+       set is discarded as late, so the leads of two and three sets of
+       steady traffic realign.
+     - ``realign``, ``steady_reset`` (core resets in steady full-rate
+       traffic with leads of three and two sets), ``double_drop`` (two
+       late sets discarded in a row)
    * - R2-3
      - At a slot boundary three sets are live, but the configuration and
        storage tell only two apart.
      - serious
      - A bank pair is freed only when the LLR unit has finished the last
        group of its set, so at most two sets are ever live.
-     - ``cfgchange``, ``workload``
+     - ``cfgchange``, ``workload``, ``double_drop`` (a pair stored twice
+       while the Gram work of a discarded set still runs)
    * - R2-4
      - One Gram exponent per bundle leaves a user 20 dB weaker than the
        rest about 20 dB of signal to interference, too little for 256-QAM.
@@ -209,8 +231,8 @@ quotient that the plan states). The rows below are what it found.
        -17.1 and -16.1 dB to 1.6, -4.8 and -5.1 dB against ZF. The pairs
        that still fail are rows RY-1 and RY-2.
      - ``branch`` case (seven pairs at a free ``sh`` of -1 to -3),
-       ``FIGURE contraction`` of ``make clamp-model-check``,
-       ``make clamp-own-mutants``, ``python3 model/relaxation.py --study
+       ``FIGURE contraction`` of ``make model-check``, own mutants of
+       ``eco/clamp_mutants.toml``, ``python3 model/relaxation.py --study
        contraction`` (run record *Always-contracting pair step: model
        study*)
    * - RX-2
@@ -232,10 +254,9 @@ quotient that the plan states). The rows below are what it found.
        to its accumulator.
      - minor
      - The gate is SLVT and takes the adder's bit on its fastest input.
-       The worst path through the new gates has +4.5 ps at SS in the
-       ECO's final stage.
-     - sign-off ``slack``, ``build/det_slice/reports/9_relax.timing.rpt``
-       (run record *Relaxed pair step: ECO*)
+       The worst path through the new gates had +4.5 ps at SS in release
+       1.3 (run record *Relaxed pair step: ECO*).
+     - sign-off ``slack`` (``make signoff``), ``make reports``
    * - RX-4
      - A step at the 14-bit rail of ``di`` gives ``ei = 2047``, so ``r``
        loses 3/4096 of a unit. The relaxed step reaches the rail more
@@ -256,11 +277,12 @@ quotient that the plan states). The rows below are what it found.
      - Every pair with ``det0`` of 8 or more gets a new pair word, so the
        release's expected outputs no longer hold.
      - minor
-     - The ECO's RTL, model and generator are a patch applied to a copy,
-       whose cases are generated again, with a sign-off configuration of
-       their own.
-     - ``make eco-bench``, sign-off ``bench``, ``equiv`` and ``rtl`` of
-       ``signoff/det_slice_eco.toml``
+     - The RTL, the model and the generator carry the change together,
+       and the cases in ``tests/cases`` are generated again by
+       ``model/gen_cases.py``.
+     - ``make bench``, sign-off ``bench``, ``equiv`` and ``rtl`` of
+       ``signoff/det_slice.toml``, ``make model-check`` (committed cases
+       against the generator)
    * - RY-1
      - One ``s`` for both rows of ``P``: beside a partner 40 dB or more
        down, the strong user's parts round to a few LSB or to 0. A
@@ -291,16 +313,16 @@ quotient that the plan states). The rows below are what it found.
        rule (RZ-2). The typed-in pairs stay in the case ``singular`` as
        listed misses (1.044 and 1.004), with a drawn pair at a free ``sh``
        of -6 (1.028), among its six listed pairs.
-     - ``singular`` case, listed misses of ``make rowshift-model-check``
+     - ``singular`` case, listed misses of ``make model-check``
        (``signoff/pending`` row ``model_singular_pairs``)
    * - RY-3
      - A contracting branch pair stops short of ZF after three sweeps,
        since its step is scaled by ``2^sh``: 36.5% of the step is reached
        at a free ``sh`` of -3 (16-QAM decided as the inner level).
      - moderate
-     - None in this ECO. A left shift in pass 1 (form b) keeps more of
-       the step, but lowers the pair-alone family by 4.8 dB and sits on
-       the projection loop. The shrink is stated in the plan.
+     - None in the scaled clamp. A left shift in pass 1 (form b) keeps
+       more of the step, but lowers the pair-alone family by 4.8 dB and
+       sits on the projection loop. The shrink is stated in the plan.
      - ``branch`` case, run record *Always-contracting pair step: model
        study* (rule and forms b)
    * - RY-4
@@ -309,7 +331,7 @@ quotient that the plan states). The rows below are what it found.
        ``P`` is.
      - moderate
      - The figure is taken over the users with ``S(k,k)`` of 2 or more.
-     - ``make clamp-model-check`` (``absent``, ``smalldet``)
+     - ``make model-check`` (``absent``, ``smalldet``)
    * - RY-5
      - The plan's bound ``|a| R < 2^32`` holds for the product that the
        unit forms, not for ``|a| R`` with the row shift, which reaches 43
@@ -329,7 +351,7 @@ quotient that the plan states). The rows below are what it found.
      - low
      - The plan says that a part can still reach 2048 by its rounding.
        The error is one LSB.
-     - ``make clamp-model-check``
+     - ``make model-check``
    * - RY-7
      - With row shifts, a user 30 dB below its partner does not enter the
        branch. The branch starts near 43 dB down.
@@ -343,7 +365,7 @@ quotient that the plan states). The rows below are what it found.
        bound).
      - low
      - The limit stays as built. The plan states the bound.
-     - ``make clamp-model-check`` (largest free ``sh`` of the cases is 7)
+     - ``make model-check`` (largest free ``sh`` of the cases is 7)
    * - RY-9
      - At the rail ``di = 8191`` gives ``ei = 2047``, so ``x`` moves by
        8191 while ``r`` loses 8188. This predates the change (RX-4).
@@ -388,9 +410,9 @@ bit-exact model.
        1 or more. Two weak users with ``S(k,k) = 3`` beside a correlated
        partner still pass the guard and reach 1.304 and 1.057 (release
        1.4: 1.002 and 0.990); they stay in ``singular`` as listed misses.
-     - ``singular`` case, ``FIGURE contraction`` of ``make
-       rowshift-model-check``, ``python3 model/relaxation.py --study
-       rowshift`` (run record *Part shift for each row: model study*)
+     - ``singular`` case, ``FIGURE contraction`` of ``make model-check``,
+       ``python3 model/relaxation.py --study rowshift`` (run record *Part
+       shift for each row: model study*)
    * - RZ-2
      - The erasure of a branch pair with a raw determinant of 0 or below
        also erases a full-scale user whose weak partner is collinear with
@@ -410,7 +432,7 @@ bit-exact model.
      - The RTL decodes the row of the finished product from the next part
        (0, 2 and 5 for row ``j``), as the plan now states.
      - ``singular`` case (bit-exact words of RY-1's pair), own mutant
-       ``row_filed_by_current_part`` of ``make rowshift-own-mutants``
+       ``row_filed_by_current_part`` of ``eco/row_mutants.toml``
    * - RZ-4
      - A user about 61 to 72 dB down has ``S(i,i) = 1``, which pass 2
        rounds to 0, so that pair's contraction is exactly 1 whatever
@@ -418,7 +440,7 @@ bit-exact model.
      - moderate
      - None needed in the change. The figure is taken over the users with
        ``S(k,k)`` of 2 or more (RY-4), which leaves such a user out.
-     - ``make rowshift-model-check``
+     - ``make model-check``
    * - RZ-5
      - The change plan claimed that the row step is never larger than the
        relaxed step and keeps every eigenvalue of ``P G`` below ``w``.
@@ -427,7 +449,7 @@ bit-exact model.
      - low
      - The plan states the contraction that the model measures, not a
        bound on the eigenvalues.
-     - ``make rowshift-model-check``
+     - ``make model-check``
    * - RZ-6
      - The plan's scaled clamp text said that a part shift for each row
        needs storage that an ECO cannot add.
@@ -441,14 +463,12 @@ bit-exact model.
        one address in one cycle could return the new word or a mix,
        which no timing arc of the views checks.
      - moderate
-     - No gate moves up. Both gates of a register file are ICGx8DC on the
-       branch net that fed both leaf drivers, so the two pins keep the
-       matched arrivals of release 1.5, and the schedule never reads and
-       writes one address of a register file in one cycle
-       (``interface.rst``, Shared resources).
-     - arrival of each register file's ``wclk`` and ``rclk`` at SS and FF
-       in the run record *Macro clock gating: ECO*; ``make
-       gating-clock-report``
+     - No gate moves up. Each gate of a register file is an ICGx8DC at the
+       leaf level beside its pin, balanced like every other leaf driver,
+       and the schedule never reads and writes one address of a register
+       file in one cycle (``interface.rst``, Shared resources).
+     - ``make clock-report`` (earliest and latest macro clock pin at SS
+       and FF)
    * - RG-2
      - With ``test_mode`` on the gates' test enable, shift mode holds the
        test enable at 1, and OpenSTA passes no edge through such a gate,
@@ -468,37 +488,40 @@ bit-exact model.
        pattern.
      - low
      - None in the design: ``test_mode`` masks every chip and write
-       enable, so the macro side is outside scan, as before. A gate that
-       never opens stops its macro and fails the bench bit-exactly; an
-       extra edge on an idle cycle is harmless to the data, since the
-       macro's pins are low.
-     - ``make gating-bench``, own mutants of ``make gating-own-mutants``
+       enable, so the macro side is outside scan. A gate that never opens
+       stops its macro and fails the bench bit-exactly; an extra edge on
+       an idle cycle is harmless to the data, since the macro's pins are
+       low.
+     - ``make bench``, ``make gate-check`` (gate structure), own mutants
+       of ``eco/gating_mutants.toml``
    * - RG-4
      - The plan's fallback of forming the enable elsewhere could gate an
        access edge away, and the enable's setup leaves hundreds of
        picoseconds.
      - low
      - The gate's enable is the net on the macro's own ``ce_in``,
-       ``wen_in`` or ``ren_in`` pin, found by the ECO script for each
-       gate. The estimate before the route gave at least 505 ps of setup
-       at SS and 95 ps of hold at FF at the enables.
-     - sign-off's ``equiv`` (gates proved as enables), run record
-       *Macro clock gating: ECO*
+       ``wen_in`` or ``ren_in`` pin in the wrapper. In release 1.6 the
+       estimate before the route gave at least 505 ps of setup at SS and
+       95 ps of hold at FF at the enables (run record *Macro clock
+       gating: ECO*).
+     - ``make gate-check`` (each gate on its pin's enable net), sign-off's
+       ``equiv`` and ``slack``
    * - RG-5
      - Clocking a gate one level up gains 23 to 25 ps of hold at the
        macro inputs at FF but costs 32 to 35 ps of setup there and 23 to
        25 ps of hold at the capture registers.
      - moderate
-     - No gate moves up: removing the delay cells that release 1.5's
-       arrivals already made unneeded meets the hold-cell goal.
-     - ``make signoff`` (``slack``)
+     - No gate moves up. The ECO stage takes out the delay cells that the
+       routed arrivals make unneeded, which keeps the hold cells within
+       the budget of DR-10.
+     - ``make signoff`` (``slack``), ``make hold-cells``
    * - RG-6
      - A gate on a tap net would add a stub of up to 50 um to a net
        planned at 60 um and slow every sink under that tap.
      - moderate
      - No gate moves up, and the tree's nets above the branches keep
        their loads.
-     - ``make gating-clock-report``
+     - ``make clock-report``
    * - RG-7
      - The plan's figures did not show how 1,479 cells could go, since
        the gates alone keep the arrivals and the margin cannot fall
@@ -506,10 +529,10 @@ bit-exact model.
      - moderate
      - The measurement found chains with far more slack than their
        delay (a channel bank's address bit at 49.9 ps at FF behind two
-       HB4xp67 of 36 ps each). The ECO takes out a cell only where the
-       worst path through it keeps the 10 ps margin in func and shift,
-       and repairs hold again at the same margin.
-     - ``make gating-hold-cells``, sign-off's ``slack`` at FF
+       HB4xp67 of 36 ps each). The flow's ECO stage takes out a cell only
+       where the worst path through it keeps the stage's 15 ps margin in
+       func and shift, and repairs hold again at the same margin.
+     - ``make hold-cells``, sign-off's ``slack`` at FF
    * - RG-8
      - The plan's power figures do not add up, 2.7 mW a pin counts both
        clock edges, the specification's 54 mW for the macros does not
@@ -518,8 +541,8 @@ bit-exact model.
      - low
      - The run record gives each macro's access rate, view power and
        saving, and the estimate for a slice that uses all four banks.
-     - run record *Macro clock gating: measurements*, sign-off's
-       ``power``
+     - run record *Macro clocks and hold cells of release 1.5:
+       measurements*, sign-off's ``power``
    * - RG-9
      - The budget table of the clock tree pairs each level's cell with the
        wire ahead of it and gives measured figures for the last three
@@ -529,3 +552,49 @@ bit-exact model.
      - minor
      - The total row says which sum it is.
      - none needed
+   * - RM-1
+     - After a core reset the first set stored is for a slot that has no
+       symbols. With rule 4 off until the first take, every symbol is
+       dropped until the slot number wraps, and from then on each symbol
+       is detected with the set of the slot four before its own.
+     - serious
+     - Before the first take a set is discarded as late once the symbols
+       have passed its slot, which shows as a fall of ``(t - slot) mod
+       4`` from one symbol to the next. The age of a passed set is kept,
+       so that the next set, when younger by less, is passed too.
+     - ``steady_reset`` (its clean restart)
+   * - RM-2
+     - A channel stream that starts one to three slots behind the sample
+       stream after a core reset, or a clean start whose first slot has
+       no symbols, is paired four slots off for good. The previous rules
+       dropped such a set.
+     - serious
+     - None in the design: with a 2-bit slot number a set 1 to 3 slots
+       behind reads exactly as one 3 to 1 slots ahead, and the interface
+       must realign leads of two and three sets. *Eupen-DET interface*
+       states the case and that a source must not restart the channel
+       stream behind the sample stream.
+     - none possible
+   * - RM-3
+     - The register that names the older of two stored sets changed only
+       when a set was stored while the other pair held no stored set. A
+       set dropped from the older pair and a new one stored there made
+       the newer set the candidate, which the passed-set rule can reach.
+     - moderate
+     - The older pair is set at every store: the other pair when it holds
+       a stored set, else the new one.
+     - ``older_pair``
+   * - RM-4
+     - Three slots in a row without symbols make rule 1 match the set four
+       slots old, before and after the mends.
+     - low
+     - *Eupen-DET interface* gives the window of slot distances that the
+       rules serve in operation.
+     - none needed
+   * - RM-5
+     - The wait after a core reset also ends on a push that carries no
+       valid word, while the text said that a pushed word was taken.
+     - minor
+     - The text says that the wait ends when a push reaches the core. No
+       port behaviour differs, since the node then holds no valid word.
+     - ``reset_bind``, ``reset_cfg``

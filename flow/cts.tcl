@@ -533,8 +533,8 @@ detailed_placement
 # either layer above it, so the router gives up the net's spacing rule to
 # reach it (GRT-0273 on a tap's branch buffer and an H buffer's load in
 # the first tree of this RTL). A cell with such a pin moves sideways, a
-# site at a time, until each of its top-net pins is at least
-# strap_clear um from a strap's centre in x. Every cell on a top net then
+# site at a time, until none of its top-net pins is within strap_clear um
+# of a crossing's centre in both x and y. Every cell on a top net then
 # stays where it is.
 set strap_clear 0.5
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -543,21 +543,26 @@ proc strap_distance {x} {
   return [expr {min($offset, 3.0 - $offset)}]
 }
 
-proc top_pin_xs {inst} {
-  set xs {}
+set strap_nets [dict create [$clock_net getName] 1]
+foreach buffer $top_buffers {
+  dict set strap_nets [[output_net $buffer] getName] 1
+}
+proc top_pins {inst} {
+  set pins {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+    if {$net ne "NULL" && [dict exists $::strap_nets [$net getName]]} {
       set box [$iterm getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
-  return $xs
+  return $pins
 }
 
-proc strap_clear_at {xs shift} {
-  foreach x $xs {
-    if {[strap_distance [expr {$x + $shift}]] < $::strap_clear} {
+proc strap_clear_at {pins shift} {
+  foreach pin $pins {
+    lassign $pin x y
+    if {[strap_distance [expr {$x + $shift}]] < $::strap_clear && [strap_distance $y] < $::strap_clear} {
       return 0
     }
   }
@@ -565,21 +570,21 @@ proc strap_clear_at {xs shift} {
 }
 
 set top_cells_placed {}
-foreach net $top_nets_planned {
-  foreach iterm [$net getITerms] {
+dict for {name value} $strap_nets {
+  foreach iterm [[$block findNet $name] getITerms] {
     dict set top_cells_placed [[$iterm getInst] getName] [$iterm getInst]
   }
 }
 set moved 0
 dict for {name inst} $top_cells_placed {
-  set xs [top_pin_xs $inst]
-  if {[strap_clear_at $xs 0]} {
+  set pins [top_pins $inst]
+  if {[strap_clear_at $pins 0]} {
     continue
   }
   set shift ""
   for {set step 1} {$step <= 60 && $shift eq ""} {incr step} {
     foreach sign {1 -1} {
-      if {$shift eq "" && [strap_clear_at $xs [expr {$sign * $step * $site_width}]]} {
+      if {$shift eq "" && [strap_clear_at $pins [expr {$sign * $step * $site_width}]]} {
         set shift [expr {$sign * $step * $site_width}]
       }
     }
@@ -596,11 +601,11 @@ foreach inst [dict values $top_cells_placed] {
 }
 detailed_placement
 dict for {name inst} $top_cells_placed {
-  if {![strap_clear_at [top_pin_xs $inst] 0]} {
-    error "clock: $name has a top-net pin under an M7 strap after legalization"
+  if {![strap_clear_at [top_pins $inst] 0]} {
+    error "clock: $name has a top-net pin under a strap crossing after legalization"
   }
 }
-puts "clock: $moved cells on top nets moved clear of the M7 straps"
+puts "clock: $moved cells on top nets moved clear of the strap crossings"
 global_connect
 
 # ROUTING OF THE TOP
@@ -659,9 +664,15 @@ proc signal_parasitics {} {
 
 # GLOBAL ROUTE
 # CTS_TOP_DB names a database to write here, with the tree laid out and not
-# yet routed, for trials of the global router's settings.
+# yet routed, and beside it the planned length of each top net, for trials
+# of the global router's settings.
 if {[info exists ::env(CTS_TOP_DB)]} {
   write_db $::env(CTS_TOP_DB)
+  set channel [open $::env(CTS_TOP_DB).planned w]
+  dict for {name length} $planned {
+    puts $channel [format "%s %.1f" $name $length]
+  }
+  close $channel
   exit 0
 }
 set ::clock_tree_built 1
