@@ -102,13 +102,15 @@ cts grt: private FLOW_THREADS = $(BACKEND_THREADS)
 route eco: private FLOW_THREADS = $(ROUTE_THREADS)
 final: private FLOW_THREADS = $(BACKEND_THREADS)
 
-# The global router gives up a net's non-default rule when it cannot remove
-# its overflow otherwise (GRT-0273). The top of the clock tree is built on
-# its spacing rule, so the tree, global route and ECO stages fail when a
-# net loses it, and their database goes.
+# The global router drops a net's non-default rule from its own route when
+# it cannot remove the overflow otherwise (GRT-0273), but the rule stays on
+# the net in the database, and the detailed router keeps it. The top of the
+# clock tree is built on its spacing rule, so the tree, global route and ECO
+# stages check that every top net still carries it, and their database goes
+# if one does not.
 define keeps_rules
-	if grep -q 'GRT-0273' $(LOGS)/$(1).log; then \
-	  grep 'GRT-0273' $(LOGS)/$(1).log; echo "$(1): a net lost its non-default rule"; \
+	grep 'GRT-0273' $(LOGS)/$(1).log || true; \
+	if ! TOP_RULES_DB=$(DESIGN)/$(1).odb $(OPENROAD_STAGE) scripts/check_top_rules.tcl; then \
 	  rm -f $(DESIGN)/$(1).odb; exit 1; \
 	fi;
 endef

@@ -1399,8 +1399,10 @@ signal wires at the minimum spacing also face. It prints each level's
 latest output arrival beside this budget (``clock level:`` lines), the
 length of every top net on each layer (``clock route:`` lines), and fails
 when a top net runs more than 20% and 10 um past its planned length (the
-sum of its arms) or the global router gives up a top net's rule
-(GRT-0273).
+sum of its arms) or a top net has lost its rule in the database. The
+global router can drop the rule from its own route of a net (GRT-0273),
+which it must do where a load pin lies under a crossing of an M6 and an M7
+strap, but the rule stays on the net, and the detailed router keeps it.
 
 Balancing and routing
 ^^^^^^^^^^^^^^^^^^^^^
@@ -1447,9 +1449,10 @@ Signals route on M2 to M7, and the top of the clock tree on M6 and M7.
 Global routing takes the kit's 25% off M2 to M5 and nothing off M6 and M7,
 where the top's spacing rule takes three tracks beside the 0.544 um straps;
 19% of M6 and 2% of M7 are in use. Release 1.1's 160 nm rule took four, and
-the router gave it up on a quadrant net (GRT-0273). Global routing must end
-without overflow and with every top net on its rule, or the stage stops
-before detailed routing; the tree and ECO stages fail on a lost rule too. Slew, load, setup and hold are repaired once
+the router dropped it from a quadrant net's route (GRT-0273). Global
+routing must end without overflow and with every top net carrying its rule
+in the database, or the stage stops before detailed routing; the tree and
+ECO stages check the rule too. Slew, load, setup and hold are repaired once
 more on the global routes, and the repaired database is kept (``7_grt``)
 so that detailed routing can start again from it. ASAP7's technology LEF
 has no antenna rules, so ``check_antennas`` must find nothing. The router's

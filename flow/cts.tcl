@@ -526,86 +526,9 @@ foreach part [split_items [sink_items [loads_of $ring_net]] $branch_limit $branc
 puts "clock: ring_clk drives $ring_branches branch buffers"
 
 detailed_placement
-
-# STRAP COLUMNS
-# The M7 straps run every 3 um in x (0.544 um wide), and the M6 straps every
-# 3 um in y. A pin of a top net where the two cross has no free track on
-# either layer above it, so the router gives up the net's spacing rule to
-# reach it (GRT-0273 on a tap's branch buffer and an H buffer's load in
-# the first tree of this RTL). A cell with such a pin moves sideways, a
-# site at a time, until none of its top-net pins is within strap_clear um
-# of a crossing's centre in both x and y. Every cell on a top net then
-# stays where it is.
-set strap_clear 0.5
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-proc strap_distance {x} {
-  set offset [expr {fmod($x / double($::dbu), 3.0)}]
-  return [expr {min($offset, 3.0 - $offset)}]
-}
-
-set strap_nets [dict create [$clock_net getName] 1]
 foreach buffer $top_buffers {
-  dict set strap_nets [[output_net $buffer] getName] 1
+  $buffer setPlacementStatus FIRM
 }
-proc top_pins {inst} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [dict exists $::strap_nets [$net getName]]} {
-      set box [$iterm getBBox]
-      lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-  }
-  return $pins
-}
-
-proc strap_clear_at {pins shift} {
-  foreach pin $pins {
-    lassign $pin x y
-    if {[strap_distance [expr {$x + $shift}]] < $::strap_clear && [strap_distance $y] < $::strap_clear} {
-      return 0
-    }
-  }
-  return 1
-}
-
-set top_cells_placed {}
-dict for {name value} $strap_nets {
-  foreach iterm [[$block findNet $name] getITerms] {
-    dict set top_cells_placed [[$iterm getInst] getName] [$iterm getInst]
-  }
-}
-set moved 0
-dict for {name inst} $top_cells_placed {
-  set pins [top_pins $inst]
-  if {[strap_clear_at $pins 0]} {
-    continue
-  }
-  set shift ""
-  for {set step 1} {$step <= 60 && $shift eq ""} {incr step} {
-    foreach sign {1 -1} {
-      if {$shift eq "" && [strap_clear_at $pins [expr {$sign * $step * $site_width}]]} {
-        set shift [expr {$sign * $step * $site_width}]
-      }
-    }
-  }
-  if {$shift eq ""} {
-    error "clock: no place clear of the straps for $name"
-  }
-  lassign [$inst getLocation] x y
-  $inst setLocation [expr {$x + $shift}] $y
-  incr moved
-}
-foreach inst [dict values $top_cells_placed] {
-  $inst setPlacementStatus FIRM
-}
-detailed_placement
-dict for {name inst} $top_cells_placed {
-  if {![strap_clear_at [top_pins $inst] 0]} {
-    error "clock: $name has a top-net pin under a strap crossing after legalization"
-  }
-}
-puts "clock: $moved cells on top nets moved clear of the strap crossings"
 global_connect
 
 # ROUTING OF THE TOP
@@ -679,10 +602,13 @@ set ::clock_tree_built 1
 read_constraints
 # M6 and M7 keep their full capacity, for the tracks that the top's
 # spacing rule takes beside the 0.544 um straps; 19% of M6 and 2% of M7 are
-# in use. The router gives up a net's rule (GRT-0273) when it cannot remove
-# its overflow otherwise, which the stage does not accept (Makefile): with
-# ten rounds against overflow it gave up a tap's rule in one trial of the
-# tree, so the rounds are fifty, as in the global route stage.
+# in use. The router drops a net's rule from its own route (GRT-0273) when
+# it cannot remove the overflow otherwise, with ten rounds against overflow
+# in one trial of the tree, so the rounds are fifty, as in the global route
+# stage. A load pin where an M6 and an M7 strap cross leaves no room for the
+# rule above it, and the router then drops it whatever the rounds. The rule
+# stays on the net in the database for the detailed router, which the
+# Makefile checks after the stage.
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.0
 global_route -allow_congestion -congestion_iterations 50 -verbose \

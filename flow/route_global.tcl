@@ -14,8 +14,8 @@ set_routing_layers -signal $signal_layers -clock M6-M7
 # The kit's 25% reduction on M2 to M5, and none on M6 and M7, where the
 # top's spacing rule takes three tracks beside the straps (flow/cts.tcl). A
 # global route that cannot remove its overflow stops the stage here, before
-# any detailed routing, and so does one that gives up a top net's rule
-# (GRT-0273, Makefile).
+# any detailed routing, and so does a top net without its rule in the
+# database (Makefile).
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.0
 global_route -congestion_report_file $report_dir/7_route.congestion.rpt -verbose
