@@ -1,0 +1,78 @@
+Clock tree of release 2.0: top nets at strap crossings
+=====================================================
+
+The first tree stage on release 2.0's RTL (the folded function with the
+mends, ``make grt`` from a clean build) built the tree within its budgets
+and then failed the stage's check of the top nets' spacing rule, because
+the global router had reported dropping it on two nets::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_h1_2_net
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_tap_28_net
+    6_cts: a net lost its non-default rule
+
+Its levels on the global routes were within budget apart from the leaf
+drivers: H level 1 49.6 ps (budget 50), taps 34.7 (35), leaf drivers 39.3
+(37), sinks 253.1 to 296.4 ps at SS, skew 43.3 ps.
+
+Cause
+-----
+
+Global routes of the tree's top database (``CTS_TOP_DB``) with a
+congestion report every ten rounds showed the overflow left on the two
+nets alone, each in the gcell of one load pin, with a usage of 200 against
+a capacity of 15::
+
+    violation type: Vertical congestion
+        srcs: net:clock_tap_28_net
+        comment: capacity:15 usage:200 overflow:185
+        bbox = (131.6700, 119.7000) - (132.2400, 120.2700) on Layer -
+
+Both pins (``clock_branch_108/A`` at x 132, y 119.6 and ``clock_h2_9/A``
+at x 221.8, y 38.9) lie where an M7 strap (every 3 um in x) crosses an M6
+strap (every 3 um in y), so neither clock layer has room for the rule's
+three tracks above the pin. The release 1.2 tree had no top-net pin at a
+crossing.
+
+A global route of the same database, cut after five rounds, showed that
+the router drops the rule from its own route only: the nets keep
+``clock_top`` in the database, which the detailed router reads::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_h1_2_net
+    ndr after route: clock_h1_2_net clock_top
+    ndr after route: clock_tap_28_net clock_top
+
+Trials that failed
+------------------
+
+Moving the cells with a top-net pin near a crossing, a site at a time,
+removed the overflow, but the top nets then went round the small macros,
+where M6 is crowded over the register files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - result
+   * - cells with a pin within 0.5 um of an M7 strap moved (143), held
+     - route converged in 11 rounds; ``clock_h1_1_net`` 241.7 um against
+       167.6 planned, the stage's route check failed
+   * - cells with a pin within 0.5 um of a crossing moved (53), held
+     - route converged in 10 rounds and passed the route check, but the
+       spine ran 40 um round the sample buffer: H level 1 69.7 ps (50),
+       taps 44.9 ps (35), sinks 290.3 to 335.1 ps at SS; the legalizer
+       then failed on two held cells beside tap cells (``DPL-0033``)
+   * - the same within 0.3 and 0.2 um (22 and 11 cells)
+     - the router dropped the rule on ``clock_h2_2_net``, whose driver's
+       output pin lay 0.19 um in x and 0.32 um in y from a crossing
+   * - the same within 0.5 um with the cells left to the legalizer
+     - 6 cells back on a crossing after four rounds
+
+Fix
+---
+
+The moves are not kept. The Makefile's check after the tree, global
+route and ECO stages now reads the stage's database and fails when a top
+net of the tree has lost ``clock_top`` (``scripts/check_top_rules.tcl``),
+and prints the router's GRT-0273 lines as information. The check was seen
+to fail on a database without the tree (``5_place.odb``) and on the
+tree's database with the rule cleared on ``clock_h1_2_net``.
