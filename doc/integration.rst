@@ -7,12 +7,14 @@ clock spine. This note gives what chip integration needs beyond the port
 list, stream formats and registers of ``interface.rst``. Figures marked as
 estimates rest on the typical-only views of the SRAM macros.
 
-Releases 1.2 to 1.5 are signed off, and release 1.5 is the one to
-integrate. Release 1.6 passes every sign-off check but misses its own goal
-on rerouted nets, and its release run has not run. Every figure below that comes from a run names it, and
-`Figures of release 1.3`_ collects the measured ones in one place, with
-the few that releases 1.4 to 1.6 change. The open items are
-listed in `Open items`_.
+The block described here is release 2.0, which the layout flow builds
+from the tree's RTL (``make gds``). It has the relaxed pair step, the
+scaled clamp, the part shift for each row and a clock gate in front of
+every macro clock pin (``plan.rst``). Its layout run is in progress, and
+release 2.0 is not signed off. A figure of the layout that the run has not
+given yet is marked as pending, with a note of what it is.
+`Figures of release 2.0`_ collects the figures of the layout in one place,
+and the open items are listed in `Open items`_.
 
 Outline and pins
 ----------------
@@ -20,9 +22,9 @@ Outline and pins
 The die is 282.960 x 176.850 um (1.6 to 1), with the core on the whole die.
 Samples and channel estimates enter on the west edge, LLRs leave on the
 east edge, and the ring, resets, scan and test pins are on the south edge.
-``core_clk`` is on M7 on the north edge, 1.5 um from the north-west corner,
-where the spine drops in. The chip places slices so that a west edge faces
-the stream sources and an east edge the LDPC decoders.
+``core_clk`` is on M7 on the north edge, within 5 um of the north-west
+corner, where the spine drops in. The chip places slices so that a west
+edge faces the stream sources and an east edge the LDPC decoders.
 
 Pins alternate between two layers along each edge, M4 and M6 on the west
 and east edges and M5 and M7 on the south edge, at about 0.5 um pitch on
@@ -94,18 +96,20 @@ Clocks
 
 ``core_clk`` enters at the north-west corner. A BUFx12f beside the pin
 drives a spine of repeaters on M6 and M7 to the root of an H near the
-centre of the sinks, and the tree reaches every flop and the 19 macro clock pins
-(``plan.rst``, Clock tree). ``ring_clk`` enters on the south edge and has a
-small tree of its own. The chip delivers both clocks to the pins and must
-allow for the block's own insertion delay behind them.
+centre of the sinks, and the tree reaches every flop and, each through a
+clock gate of its own beside it, the 19 macro clock pins (``plan.rst``,
+Clock tree). In ``func`` a macro is clocked only in the cycles in which
+it is accessed. ``ring_clk`` enters on the south edge and has a small tree
+of its own. The chip delivers both clocks to the pins and must allow for
+the block's own insertion delay behind them.
 
 The targets are an insertion delay of at most 350 ps and a skew of at most
-80 ps over every ``core_clk`` sink, at SS and at FF. Release 1.2 meets
-both (`Figures of release 1.3`_): integration should plan with about
-332 ps at SS and 240 ps at FF to the latest sink, and with a mean arrival
-of about 282 ps at SS, from which the port budgets count
-(`Timing budgets`_). The timing models carry the tree as the clock path of
-each register, so the chip's STA sees these figures without further input.
+80 ps over every ``core_clk`` sink, flops and macro clock pins, at SS and
+at FF. Integration should plan with the insertion delay to the latest sink
+at SS and FF and with the mean arrival at SS, from which the port budgets
+count (`Timing budgets`_), as `Figures of release 2.0`_ gives them. The
+timing models carry the tree as the clock path of each register, so the
+chip's STA sees these figures without further input.
 The clock report covers ``core_clk`` only. For ``ring_clk`` only the
 reference arrival of its port budgets is recorded.
 
@@ -183,8 +187,10 @@ Each domain can be reset alone, and the other keeps running.
   ``m_llr_tvalid`` low, and accepts the first transfer at the fourth edge
   after the pin rises. The first LLR beat after it carries the restart bit
   (``m_llr_tuser[3]``). Each ingress then waits for a beat with its
-  first-beat flag. The ring node keeps running, and its status registers
-  read as their reset values.
+  first-beat flag. The streams realign when the first set stored after the
+  reset serves a slot 0 to 3 slots after that of the first symbol, which
+  covers the leads of steady full-rate traffic. The ring node keeps
+  running, and its status registers read as their reset values.
 - A ring reset stops ``ring_out_valid`` at the third edge and clears the
   ring node's shadow registers, counters and frame state. The core keeps
   detecting with the configuration that it holds.
@@ -203,7 +209,11 @@ frame come back with hop count 63, so a chain can hold up to 63 slices.
 After a ring reset the master keeps the ring idle for 4 ``ring_clk`` cycles,
 because slices leave reset up to one cycle apart. A configuration is
 committed per slice and takes effect at the next channel set whose Gram
-work starts after the commit has arrived. Frames and registers are in
+work starts after the commit has arrived. After a core reset the core asks
+the ring node for the committed word again, and Gram work waits until it
+arrives, for at most 100 ``core_clk`` cycles. A set that the core accepts
+after the reset is therefore bound to the committed word whenever the ring
+node holds a valid one and ``ring_clk`` runs. Frames and registers are in
 ``interface.rst``, Configuration ring.
 
 Scan
@@ -220,35 +230,25 @@ must be held at 0.
 
    * - chains
      - clock
-     - flops, releases 1.2 to 1.4
-     - flops, release 1.5
+     - flops
      - ``scan_out`` against ``scan_in``
-   * - 0 to 4, 6 to 15
+   * - 0 to 15
      - ``core_clk``
-     - 966
-     - 966
-     - not inverted
-   * - 5
-     - ``core_clk``
-     - 966
-     - 978
-     - not inverted
+     - 967 (chains 3, 7, 11 and 15: 968)
+     - inverted when the chain's length is odd
    * - 16
      - ``ring_clk``
      - 216
-     - 216
      - not inverted
 
+The core chains are equal shares of the core flops, balanced within 5%.
 Every stage inverts, because the kit's scan flop has only an inverted
 output. A bit that the first flop of chain ``i`` takes at edge ``n``
 appears on ``scan_out[i]`` after edge ``n + L - 1``, for a chain of ``L``
 flops. The flow writes each chain's flops in order to
-``build/det_slice/chains.txt`` beside the placed database, and release
-1.5's ECO, which puts its twelve new flops into chain 5, writes
-``build/det_slice/11_rowshift.chains.txt``. The view set carries the chain
-file of its release as ``det_slice.chains.txt``. All 17 chains shift in
-``make scan-sim`` and in the same run on each ECO's database
-(``runs/release-1.2.rst`` to ``runs/release-1.5.rst``).
+``build/det_slice/chains.txt`` beside the placed database, and the view
+set carries that file as ``det_slice.chains.txt``. ``make scan-sim``
+shifts all 17 chains of the final netlist.
 
 ``test_mode`` holds every SRAM's chip and write enables low, so the SRAMs
 keep their contents through shift and are not tested by scan.
@@ -271,8 +271,8 @@ every point, and nothing above M7 is available for it inside the block.
 The block's own static drop, from the feed points to the cell pins, is
 held to 3% of the supply by its limits. The drops add, so this is the
 block's share of the chip's budget, and the chip budgets its own path to
-the feed points for its total allowance less 3%. Release 1.2 uses 2.25%
-(15.8 mV) of it (`Figures of release 1.3`_).
+the feed points for its total allowance less 3%. The share that release
+2.0 uses is given in `Figures of release 2.0`_.
 
 For drop analysis the macros are assumed to draw 3 mW per 256x64, 5 mW per
 256x128 and 1.5 mW per register file, 54 mW in all for the 17 macros. These
@@ -304,18 +304,12 @@ passes through a macro.
 Views
 -----
 
-``make rowshift-views`` writes release 1.5's hand-off views from its
-ECO's database into ``build/rowshift-views/build/det_slice/views/``,
-``make clamp-views`` release 1.4's into ``build/clamp-views/...`` and
-``make relax-views`` release 1.3's into
-``build/eco-views/build/det_slice/views/``, each with a copy of
-``flow/views.tcl`` in a folder whose final database is the ECO's. ``make
-views`` writes release 1.2's from the final routed database into
-``build/det_slice/views/``. It runs ``flow/views.tcl`` once per
+``make views`` writes the hand-off views from the final routed database
+into ``build/det_slice/views/``. It runs ``flow/views.tcl`` once per
 corner, each time in a new OpenROAD session that loads the Liberty of that
-corner alone, and copies the GDS. ``scripts/check_views.tcl`` then runs
-every item below on the set and fails if a view is missing, empty or
-wrong:
+corner alone, and copies the GDS and the chain file.
+``scripts/check_views.tcl`` then runs every item below on the set and
+fails if a view is missing, empty or wrong:
 
 - the GDS has no shape on M8, M9, V7, V8 or V9 (the check of ``make
   gds-check``),
@@ -354,9 +348,8 @@ wrong:
      - ``write_timing_model``, one session per corner
    * - scan chains
      - ``det_slice.chains.txt``
-     - copy of the chain file of the database (``chains.txt``, or
-       ``11_rowshift.chains.txt`` for release 1.5), each chain from its
-       ``scan_in`` with its length and inversion count
+     - copy of the chain file of the database (``chains.txt``), each chain
+       from its ``scan_in`` with its length and inversion count
    * - netlist
      - ``det_slice.v``
      - ``write_verilog`` without tap and fill cells
@@ -496,123 +489,66 @@ database and compared its output with the kit:
 
 Every other line is the kit's own.
 
-Figures of release 1.3
+Figures of release 2.0
 ----------------------
 
-Release 1.3 (commit ``3c51a4c``) is release 1.2 with the relaxed pair
-step, an ECO of 33 cells that leaves ports, pins, pin order, outline,
-clock tree and placement as they were. Its figures come from ``make
-signoff`` on a clean clone of that commit and ``signoff run --release`` on
-the same database (``runs/release-1.3.rst``, ``runs/signoff.csv``). The
-drops at SS and FF with default activity come from ``make reports`` on
-release 1.2 (commit ``035446f``, ``runs/reports-excerpt.rst``), which was
-not run on the ECO's database.
+The layout run of release 2.0 has not finished, so none of its layout
+figures is measured yet. ``make signoff`` on a clean checkout builds the
+layout and gives them, with sign-off and the block's own checks, and
+``make reports`` on the same final database gives the drops at SS and FF
+(`Reports`_). The targets are:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - target
-     - release 1.3
      - run
-   * - ``core_clk`` insertion delay, SS and FF
-     - 350 ps
-     - 332.2 ps and 240.3 ps
+   * - ``core_clk`` insertion delay and skew, SS and FF
+     - 350 ps, 80 ps
      - ``make clock-report`` in ``make signoff``
-   * - ``core_clk`` skew, SS and FF
-     - 80 ps
-     - 51.8 ps and 39.9 ps
-     - ``make clock-report`` in ``make signoff``
-   * - ``core_clk`` mean arrival (sign-off), SS
-     -
-     - 282.3 ps
-     - ``make signoff``
    * - ``core_clk`` port skew, worst corner
      - 50 ps
-     - 20.9 ps
      - ``make signoff``
    * - clock-pin slew at TT
      - 60 ps
-     - 34.8 ps
      - ``make signoff``
-   * - setup WNS, ``func``, SS
+   * - setup and hold WNS, ``func`` and ``shift``, SS and FF
      - 0 ps
-     - +0.21 ps (+4.5 ps through the ECO's gates)
      - ``make signoff``, ``make reports``
-   * - hold WNS, ``func``, FF
-     - 0 ps
-     - +7.2 ps
-     - ``make signoff``, ``make reports``
-   * - setup WNS, ``shift``, SS
-     - 0 ps
-     - +593.0 ps
-     - ``make signoff``
-   * - hold WNS, ``shift``, FF
-     - 0 ps
-     - +7.2 ps
-     - ``make signoff``
    * - static drop, TT, workload
      - 21 mV (3%)
-     - 15.8 mV (2.25%), VSS; VDD 15.3 mV (2.18%)
      - ``make signoff``
-   * - static drop VDD, VSS, SS, default activity
-     - 18.9 mV (3%)
-     - 6.26 mV (0.99%), 8.10 mV (1.29%)
+   * - static drop VDD and VSS, SS and FF, default activity
+     - 18.9 and 23.1 mV (3%)
      - ``make reports``
-   * - static drop VDD, VSS, FF, default activity
-     - 23.1 mV (3%)
-     - 5.53 mV (0.72%), 9.87 mV (1.28%)
-     - ``make reports``
-   * - power, workload at TT
-     -
-     - 146.4 mW
-     - ``make signoff``
+   * - hold cells
+     - about 5,000 (review row DR-10)
+     - ``make hold-cells`` in ``make signoff``
+   * - SLVT share, final database
+     - at most 28% of cells
+     - ``make final-check``
+
+The power figure rests on the bench's workload, which uses channel banks
+0 and 2 only, so the gates of banks 1 and 3 never open. A slice that uses
+all four banks draws more. If banks 1 and 3 are used like banks 0 and 2,
+that adds about 3.6 mW, an estimate from the macro views' 1.345 pJ per
+clock edge.
 
 Open items
 ----------
 
-The open items stand in ``signoff/pending`` with their figures. Neither
-changes the interface:
+The open items stand in ``signoff/pending`` with their figures. None of
+them changes the interface:
 
 - the loss of three projection sweeps for a weak user, 11.1 dB against ZF
-  in release 1.3 (5.6 dB in release 1.2);
+  where the model check asks for 30 dB,
 - four users of the strong and wide cases 38.1 to 39.9 dB from the
-  relaxed projection, against the model check's 40 dB.
+  relaxed projection, against the model check's 40 dB,
+- six pairs of the test case ``singular`` that keep a contraction of 1 or
+  more, three near-singular pairs of review row RY-2, one pair of RZ-1 and
+  two weak users beside a correlated partner that the row guard lets
+  through.
 
-With one to three users scheduled, each alone in its pair, release 1.3
-detects worse than release 1.2 (review finding RX-2). The pair words that
-the reciprocal unit writes differ from release 1.2's, but their format and
-the LLR interface do not.
-
-Sign-off's full run and its release run both end in SIGNOFF PASS, on
-release 1.2 and on release 1.3.
-
-Release 1.4 (commit ``5083ac4``) adds the scaled clamp of the pair
-inverses as a second ECO of 19 cells on release 1.3's database (``make
-clamp-views``), and release 1.5 (commit ``9d8ba97``) the part shift for
-each row as a third ECO of 155 gates and 12 scan flops on release 1.4's
-(``make rowshift-views``). Both end in SIGNOFF PASS in the full run and
-the release run (``runs/release-1.4.rst``, ``runs/release-1.5.rst``).
-Ports, pins, pin order, outline and placement are release 1.3's, and so
-is the LLR interface. The clock tree is too, apart from release 1.5's 12
-new sinks on one leaf, and clock insertion, skew and slew are unchanged.
-For release 1.5 the figures above hold with these exceptions: cell area
-16,205 um2, power 146.5 mW, 15,684 registers, and chain 5 of 978 flops
-(Scan).
-
-Release 1.6 (commit ``142a3f0``, ``runs/release-1.6.rst``) gates each
-macro clock pin by its access enable, with an ICGx8DC in place of the
-BUFx16f leaf driver, and takes out 2,698 delay cells (``make
-gating-views``). Ports, pins, pin order, outline, the LLR interface and the
-chains are release 1.5's. Its figures differ from release 1.5's here:
-power with the workload 101.5 mW, of which the macros take about 62.7 mW;
-clock insertion 333.6 ps and skew 53.4 ps at SS; 3,937 hold cells; setup
-+1.1 ps at SS and hold +1.4 ps at FF, static drop 1.34%. The power figure rests on a
-workload that uses channel banks 0 and 2 only. A slice that uses all four
-banks saves less, by the access rate of the other two banks: if they were
-used like banks 0 and 2, about 3.6 mW more (an estimate from the views'
-1.345 pJ per clock edge). Release 1.5 stays the release to integrate
-until release 1.6 is signed off. Its model check lists
-six pairs of the case ``singular`` that do not contract: near-singular
-pairs of review row RY-2 and two weak users beside a correlated partner
-that its row guard lets through, which contracted in release 1.4.
+With one to three users scheduled, each alone in its pair, the relaxed
+step detects worse than the plain step (review finding RX-2).
