@@ -2,7 +2,8 @@ Clock tree of release 2.0: top nets at strap crossings
 =====================================================
 
 The first tree stage on release 2.0's RTL (the folded function with the
-mends, ``make grt`` from a clean build) built the tree within its budgets
+first form of the mends, ``make grt`` from a clean build, run
+``r2-cts-1``) built the tree within its budgets
 and then failed the stage's check of the top nets' spacing rule, because
 the global router had reported dropping it on two nets::
 
@@ -54,9 +55,11 @@ where M6 is crowded over the register files:
    * - trial
      - result
    * - cells with a pin within 0.5 um of an M7 strap moved (143), held
+       (``r2-cts-2``, on the second form's placement ``r2-place-2``)
      - route converged in 11 rounds; ``clock_h1_1_net`` 241.7 um against
        167.6 planned, the stage's route check failed
    * - cells with a pin within 0.5 um of a crossing moved (53), held
+       (``r2-cts-3``)
      - route converged in 10 rounds and passed the route check, but the
        spine ran 40 um round the sample buffer: H level 1 69.7 ps (50),
        taps 44.9 ps (35), sinks 290.3 to 335.1 ps at SS; the legalizer

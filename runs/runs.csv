@@ -52,3 +52,8 @@ release-1.5,96175,11_rowshift,0.215,0.0,7.18,0,0 markers,16205,6479,661.4,releas
 gating-1,96128,12_gating,0.3,0.0,-4.2,0,0 markers,not recorded,3929,not recorded,gating-eco.rst
 gating-hold-1,96128,13_gating_hold,1.1,0.0,1.4,0,0 markers,not recorded,3937,401.8,gating-eco.rst
 release-1.6,96128,13_gating_hold,1.07,0.0,1.39,0,0 markers,15952,3937,401.8,release-1.6.rst
+r2-place-1,96039,5_place (first form of the slot-rule mend),-35.2,-755.1,-19.6,not run,not run,27833,0,0,cts-crossings.rst
+r2-place-2,96361,5_place,-130.8,-4708.5,-19.5,not run,not run,27875,0,0,cts-crossings.rst
+r2-cts-1,96039,6_cts (stopped on the rule check: GRT-0273 on two top nets),-4.2,-19.3,0.2,0 after the rule was dropped,not run,29011,3157,322.2,cts-crossings.rst
+r2-cts-2,96361,6_cts (stopped on the route check: clock_h1_1_net 241.7 um for 167.6 planned),not recorded,not recorded,not recorded,0,not run,not recorded,not recorded,not recorded,cts-crossings.rst
+r2-cts-3,96361,6_cts (stopped in legalization: DPL-0033; H level 1 69.7 ps),not recorded,not recorded,not recorded,0,not run,not recorded,not recorded,not recorded,cts-crossings.rst
