@@ -79,3 +79,18 @@ net of the tree has lost ``clock_top`` (``scripts/check_top_rules.tcl``),
 and prints the router's GRT-0273 lines as information. The check was seen
 to fail on a database without the tree (``5_place.odb``) and on the
 tree's database with the rule cleared on ``clock_h1_2_net``.
+
+The stage then ran again on the second form's placement (``r2-cts-4``).
+The router dropped the rule from the routes of ``clock_h2_2_net`` and
+``clock_h2_3_net``, every one of the 87 top nets kept it in the database,
+and the route check passed with the levels within budget but the taps'::
+
+    clock level: H level 1        budget  50.0 ps, measured  49.2 ps
+    clock level: taps             budget  35.0 ps, measured  37.0 ps
+    clock level: leaf drivers     budget  37.0 ps, measured  36.5 ps
+    clock level: leaf wires       budget   3.0 ps, measured   2.3 ps (sinks  257.9 to  295.3 ps, skew 37.3)
+    top rules: 87 top nets carry clock_top
+
+After its repair the stage ended at -16.0 ps of setup at SS and -4.2 ps
+of hold at FF on the placement estimate, with 3,364 delay cells.
+

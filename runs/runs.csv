@@ -57,3 +57,4 @@ r2-place-2,96361,5_place,-130.8,-4708.5,-19.5,not run,not run,27875,0,0,cts-cros
 r2-cts-1,96039,6_cts (stopped on the rule check: GRT-0273 on two top nets),-4.2,-19.3,0.2,0 after the rule was dropped,not run,29011,3157,322.2,cts-crossings.rst
 r2-cts-2,96361,6_cts (stopped on the route check: clock_h1_1_net 241.7 um for 167.6 planned),not recorded,not recorded,not recorded,0,not run,not recorded,not recorded,not recorded,cts-crossings.rst
 r2-cts-3,96361,6_cts (stopped in legalization: DPL-0033; H level 1 69.7 ps),not recorded,not recorded,not recorded,0,not run,not recorded,not recorded,not recorded,cts-crossings.rst
+r2-cts-4,96361,6_cts,-16.0,-227.0,-4.2,0 after the rule was dropped from two routes,not run,29084,3364,343.3,cts-crossings.rst
