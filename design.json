@@ -65,10 +65,10 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=modall",
+      "+test=modall,small_leads",
       "+test=backpressure",
       "+test=core_reset",
-      "+test=ring_reset",
+      "+test=ring_reset,older_pair",
       "+test=cfgchange,double_drop_200",
       "+test=fullscale",
       "+test=strong_weak,double_drop_100",

@@ -210,17 +210,46 @@ Runs
        (``STAT_DROPPED`` 0x0200), and the symbol must carry D's own LLRs.
      - abandoned Gram work
      - pass
+   * - ``older_pair``, after ``ring_reset``
+     - steady
+     - Two clean restarts with sets 4, 6 and 7 and the symbols of slots 3,
+       5, 6 and 7. Sets 4 and 6 are stored before any set is taken. A
+       symbol of slot 5 passes set 4, which is discarded, and set 7 is
+       stored in its pair while set 6 is still stored, so set 6 must be
+       examined first. With only the last symbol of slot 5 sent, set 6 must
+       take the symbols of slot 6 (4 symbols and 1 set dropped). With all
+       three sent, set 6 must drop the second and third, where set 7 would
+       be discarded (6 symbols and 1 set dropped). Every symbol is checked
+       against its own slot's set, with ``STAT_DROPPED`` and the positions
+       of both sources.
+     - older of two stored sets
+     - pass
+   * - ``small_leads``, after ``modall``
+     - steady
+     - Set n is offered with the first beat of slot n (lead 0) or of slot
+       n - 1 (lead 1), and a core reset of 5 cycles falls in the last
+       symbol of a slot while both sources go on. With lead 0 (slots 0 to
+       4, reset in slot 1) the symbols of slot 2 wait for set 2 and none is
+       dropped. With lead 1 (slots 4 to 9, reset in slot 6) set 8 is the
+       first set after the reset and the 3 symbols of slot 7 are dropped.
+       Every symbol is checked against its own slot's set, with
+       ``STAT_DROPPED``, and every beat must be sent.
+     - slot rules after a core reset
+     - pass
 
 Every run passes on the RTL in Verilator. The twelve runs simulate
-about 573 us together and take 11 to 14 s of processor time in
+about 654 us together and take 11 to 17 s of processor time in
 sign-off's build, depending on the load of the machine. Of this,
 ``steady_reset`` takes 44 us (about 0.8 s), ``reset_bind`` 19 us (0.3 to
-0.5 s) and each part of ``double_drop`` 88 to 97 us (1.4 to 2.6 s). In an
-earlier Icarus run, ``ring``, ``ring_reset``, ``cfgchange``,
-``fullscale``, ``strong_weak`` and ``reset_cfg`` passed, ``backpressure``
-and ``modall`` failed (see below), and ``workload``, ``core_reset``,
-``realign`` and ``wide`` had not finished after 15 minutes, with no error
-up to then. ``steady_reset``, ``reset_bind`` and ``double_drop`` have not
+0.5 s), each part of ``double_drop`` 88 to 97 us (1.4 to 2.6 s),
+``older_pair`` 26 us (0.3 to 1.1 s) and ``small_leads`` 55 us (1.1 to
+1.8 s). In an earlier Icarus run, ``ring``, ``ring_reset``,
+``cfgchange``, ``fullscale``, ``strong_weak`` and ``reset_cfg`` passed,
+``backpressure`` and ``modall`` failed (see below), and ``workload``,
+``core_reset``, ``realign`` and ``wide`` had not finished after 15
+minutes, with no error up to then. ``older_pair`` and ``small_leads``
+pass in Icarus on their own, at the same cycles as in Verilator, in 10 and
+22 minutes. ``steady_reset``, ``reset_bind`` and ``double_drop`` have not
 been run in Icarus.
 
 The new tests fail on the RTL of commit e613e8d, from before the slot
@@ -242,6 +271,32 @@ LLR stream stops at beat 0 of 576. On the current RTL, the position checks
 of ``steady_reset`` fail when set 3 is held back as well, and the drop
 count of ``double_drop`` fails when set C is left out of the channel
 stream (0x0100 against 0x0200).
+
+``older_pair`` fails on a copy of the current RTL in which the register
+that names the older pair is set only when a set is stored while the
+other pair holds no stored set, as in commits e613e8d and 6ab4001. Set 7
+is then stored in pair A beside set 6 in pair B, and the register still
+names pair A:
+
+- With one symbol of slot 5, set 7 is examined first and drops the
+  symbols of slot 6. LLR beat 0 carries slot 3 where slot 2 is expected
+  (user 0x38 against 0x28) and the run stops at 10 errors.
+- With three symbols of slot 5 (run on its own), set 7 is discarded as
+  passed at the second. The LLR stream stops at beat 576 of 1,152, the
+  sample stream waits at beat 8,066 of 9,216, at slot 7, and
+  ``STAT_DROPPED`` reads 0x0206 against 0x0106.
+
+It also fails on the RTL of both commits, on e613e8d as above and on
+6ab4001 with the LLR stream stopped at beat 0 of 1,152.
+
+``small_leads`` passes on the RTL of both commits, since leads of 0 and 1
+never met the faults mended there. Its checks fail on two broken copies
+of the ingress. One drops a symbol when no set is stored, which fails
+at LLR beat 0 of the clean start. The other discards a set whose
+``(t - slot) mod 4`` is 3 before the first take, so set 8 is discarded
+after the second reset and the sample stream stops at the first symbol of
+slot 7. Its position checks fail when the reset is moved half a symbol
+later, into the next slot, and each set is offered a slot earlier.
 
 On the current RTL, B's Gram work is still running when B is discarded
 for delays up to 1,300 cycles. From 1,400 cycles it has finished, and from
@@ -482,5 +537,6 @@ Open points
   ``LANES`` below 8.
 - The bench's own reading of the slot rules decides which symbols it
   expects after a cut. ``steady_reset`` covers leads of two and three
-  sets after a core reset. Leads of 0 and 1 in full-rate traffic, and a
-  channel stream that starts behind the sample stream, are not run.
+  sets after a core reset, and ``small_leads`` leads of 0 and 1 with the
+  channel stream paced by the samples. A channel stream that starts
+  behind the sample stream is not run.

@@ -1571,6 +1571,147 @@ module det_slice_tb;
     end
   endtask
 
+  // Index of the first symbol of a set's slot, or the symbol count after the last set.
+  function automatic int slot_symbol(input int set);
+    return set < set_count ? set_first_symbol[set] - 1 : symbol_count;
+  endfunction
+
+  task automatic check_sources_done(input int chan_stop, input int samp_stop, input string what);
+    if (chan_index != chan_stop || samp_index != samp_stop)
+      fail($sformatf("%s: sources stopped at channel beat %0d of %0d, sample beat %0d of %0d", what,
+                     chan_index, chan_stop, samp_index, samp_stop));
+  endtask
+
+  // Clean restart with sets 4, 6 and 7 and the symbols of slots 3, 5, 6 and 7, from the given symbol
+  // of slot 5 on. Sets 4 and 6 are stored before any is taken. A symbol of slot 5 passes set 4, so
+  // it is discarded and set 7 loads into its pair while set 6 is still stored. Set 6 is then the
+  // older stored set and must be examined before set 7.
+  task automatic older_pair_restart(input int first_kept);
+    int samp_stop;
+    core_reset_assert();
+    order_set_count = 0;
+    order_sets[order_set_count++] = 4;
+    order_sets[order_set_count++] = 6;
+    order_sets[order_set_count++] = 7;
+    order_symbol_count = 0;
+    for (int s = slot_symbol(3); s < slot_symbol(4); s++)
+      order_symbols[order_symbol_count++] = s;
+    for (int s = first_kept; s < slot_symbol(8); s++)
+      order_symbols[order_symbol_count++] = s;
+    expected_dropped_symbols = 0;
+    expected_dropped_sets = 0;
+    plan_clear();
+    plan_by_slot_rules();
+    $display("older_pair: symbols of slot 5 from symbol %0d", first_kept);
+
+    chan_skip_from = set_start[5];
+    chan_skip_to = set_end[5];
+    samp_skip_from = symbol_start[slot_symbol(4)];
+    samp_skip_to = symbol_start[first_kept];
+    samp_stop = symbol_end[slot_symbol(8) - 1];
+    restart_sources(set_start[4], set_end[7], symbol_start[slot_symbol(3)], samp_stop);
+    core_reset_release();
+    check_first_cycle(1'b1, 1'b1);
+
+    // source positions that make set 6 the older one
+    wait_samp(symbol_start[first_kept], "first symbol of slot 5");
+    if (chan_index < set_start[7] || chan_index > set_start[7] + 2)
+      fail($sformatf("older_pair: channel beat %0d when slot 5 starts, set 7 should wait at beat %0d",
+                     chan_index, set_start[7]));
+    wait_samp(symbol_start[first_kept + 1], "symbol after the first of slot 5");
+    if (chan_index != set_end[7])
+      fail($sformatf("older_pair: channel beat %0d when the symbol after the first of slot 5 starts, set 7 should be sent whole",
+                     chan_index));
+
+    finish_stream();
+    check_sources_done(set_end[7], samp_stop, "older_pair");
+    check_status(16'h0000, {expected_dropped_sets[7:0], expected_dropped_symbols[7:0]});
+  endtask
+
+  task automatic run_older_pair();
+    watchdog_cycles = core_cycle + 60000;
+    bench_defaults();
+    load_case("steady");
+    commit_config(cfg_mem[0][31:16], cfg_mem[0][15:0]);
+
+    // Only the last symbol of slot 5 is sent, so set 7 is stored before the symbols of slot 6,
+    // which set 6 must take.
+    older_pair_restart(slot_symbol(6) - 1);
+
+    // All three symbols of slot 5 are sent. Set 6 must drop the second and third, where set 7 would
+    // be discarded as passed.
+    older_pair_restart(slot_symbol(5));
+  endtask
+
+  // Set k is offered with the first beat of the symbols of slot k - lead, and a core reset of 5
+  // cycles falls in the last symbol of a slot. The first whole set after the reset then leads the
+  // first whole symbol by exactly the lead.
+  task automatic paced_cut(input int first_slot, input int last_slot, input int lead, input int cut_slot);
+    int cut_symbol;
+    int cut_chan;
+    int cut_samp;
+    int samp_stop;
+    core_reset_assert();
+    plan_clear();
+    for (int s = slot_symbol(first_slot); s < slot_symbol(last_slot + 1); s++)
+      plan_add_symbol(s);
+    samp_stop = symbol_end[slot_symbol(last_slot + 1) - 1];
+    restart_sources(set_start[first_slot], set_end[first_slot + lead], symbol_start[slot_symbol(first_slot)],
+                    samp_stop);
+    core_reset_release();
+    check_first_cycle(1'b1, 1'b1);
+
+    fork
+      for (int k = first_slot + lead + 1; k <= last_slot; k++) begin
+        wait_samp(symbol_start[slot_symbol(k - lead)], $sformatf("first symbol of slot %0d", k - lead));
+        chan_limit = set_end[k];
+      end
+      begin
+        cut_symbol = slot_symbol(cut_slot + 1) - 1;
+        wait_samp((symbol_start[cut_symbol] + symbol_end[cut_symbol]) / 2, $sformatf("last symbol of slot %0d", cut_slot));
+        core_reset_assert();
+        cut_chan = chan_index;
+        cut_samp = samp_index;
+        $display("small_leads: lead %0d, core reset in slot %0d at channel beat %0d, sample beat %0d, LLR beat %0d",
+                 lead, cut_slot, cut_chan, cut_samp, plan_position);
+        if (cut_samp <= symbol_start[cut_symbol] || cut_samp >= symbol_end[cut_symbol])
+          fail($sformatf("small_leads: the reset falls outside the last symbol of slot %0d", cut_slot));
+        if (cut_chan != set_end[cut_slot + lead])
+          fail($sformatf("small_leads: channel set %0d should be the last one sent", cut_slot + lead));
+        order_set_count = 0;
+        for (int k = cut_slot + lead + 1; k <= last_slot; k++)
+          order_sets[order_set_count++] = k;
+        order_symbol_count = 0;
+        for (int s = cut_symbol + 1; s < slot_symbol(last_slot + 1); s++)
+          order_symbols[order_symbol_count++] = s;
+        expected_dropped_symbols = 0;
+        expected_dropped_sets = 0;
+        plan_clear();
+        plan_by_slot_rules();
+        @(posedge core_clk);
+        core_reset_release();
+        check_first_cycle(1'b1, 1'b0);
+      end
+    join
+
+    finish_stream();
+    check_sources_done(set_end[last_slot], samp_stop, "small_leads");
+    check_status(16'h0000, {expected_dropped_sets[7:0], expected_dropped_symbols[7:0]});
+  endtask
+
+  task automatic run_small_leads();
+    watchdog_cycles = core_cycle + 90000;
+    bench_defaults();
+    load_case("steady");
+    commit_config(cfg_mem[0][31:16], cfg_mem[0][15:0]);
+
+    // lead of 0 slots
+    paced_cut(0, 4, 0, 1);
+
+    // lead of 1 slot
+    paced_cut(4, 9, 1, 6);
+  endtask
+
   // WATCHDOG
   always @(posedge core_clk) begin
     if (core_cycle > watchdog_cycles) begin
@@ -1599,6 +1740,8 @@ module det_slice_tb;
     else if (name == "double_drop") run_double_drop(0);
     else if (name == "double_drop_100") run_double_drop(100);
     else if (name == "double_drop_200") run_double_drop(200);
+    else if (name == "older_pair") run_older_pair();
+    else if (name == "small_leads") run_small_leads();
     else fail($sformatf("unknown test %s", name));
   endtask
 
