@@ -94,3 +94,17 @@ and the route check passed with the levels within budget but the taps'::
 After its repair the stage ended at -16.0 ps of setup at SS and -4.2 ps
 of hold at FF on the placement estimate, with 3,364 delay cells.
 
+The global route stage (``r2-grt-1``) dropped the rule from the routes of
+``clock_h2_2_net``, ``clock_h2_3_net``, ``clock_h2_6_net`` and
+``clock_tap_12_net``, ended without overflow, and left every top net on
+its rule in the database. After its repairs, on the global routes::
+
+    global route timing:
+    worst slack max 0.2
+    worst slack min 9.1
+    top rules: 87 top nets carry clock_top
+
+Whether the detailed router keeps the rule on the four nets without
+markers is not known yet: the route stage had not ended when this record
+was written.
+
