@@ -27,10 +27,13 @@ three faults mended (`runs/reset-mends.rst`):
   abandoned work to the next set.
 
 It is built by a new layout run of the flow, not by an ECO. Its bench,
-coverage, mutants and model check pass, and the flow has placed it
-(96,361 cells from synthesis, 56% utilization after placement); the tree
-stage and the route had not ended when these figures were taken (commit
-of the figures: this README's commit).
+coverage, mutants and model check pass, and the layout run has passed the
+tree and global route stages: 96,361 cells from synthesis, clock sinks
+from 257.9 to 295.3 ps at SS on the global routes (skew 37.3 ps), setup
++0.2 ps and hold +9.1 ps on the global routes, no overflow. The detailed
+route, the ECO stage, the final stage and sign-off have not run to their
+end. The figures come from the RTL and bench of commit `af0e733` and the
+flow of commit `36d53ed`.
 
 Release 1.5 (commit `9d8ba97`) is the last release signed off (SIGNOFF
 PASS in the full run and the release run, `runs/release-1.5.rst`), and
@@ -41,11 +44,14 @@ patches and sign-off configurations of releases 1.3 to 1.6 stay in `eco/`,
 `scripts/measure.mk` and `signoff/`, outside the build and CI. They run at
 commit `4c30ce6` (`make signoff-1.5`, `make signoff` for release 1.6).
 
+For chip integration, release 1.5 is the signed-off block, with the three
+faults. Release 2.0 takes its place once it is signed off.
+
 ## Targets and measured results
 
 Figures come from release 2.0 (`runs/reset-mends.rst` and the runs named)
-where it has them. Layout figures of release 2.0 are not measured yet;
-release 1.6's are in `runs/release-1.6.rst`.
+where it has them. Layout figures of release 2.0 after the global route are
+not measured yet; release 1.6's are in `runs/release-1.6.rst`.
 
 | target | limit | release 2.0 | run |
 |---|---|---|---|
@@ -57,7 +63,9 @@ release 1.6's are in `runs/release-1.6.rst`.
 | contraction of every pair of every case | below 1, listed pairs apart | 0.9990; six pairs of `singular` listed (largest 1.304) | `make model-check` |
 | size | about 96,400 cells at 8 lanes, within the locked 100,000 | 96,361 cells after synthesis | `make synth` |
 | outline, pins, scan | 1.6 to 1, 52%; pins on their edges; 16 core chains within 5% | 282.96 x 176.85 um; pins as planned; chains of 967 and 968 flops, ring chain 216 | `make place`, `make check` |
-| layout: timing, clocks, routing, DRC, LVS, IR drop, power, hold cells | the locked limits and the plan's targets | not measured: the layout run has not finished | `make signoff` |
+| clock tree and global route | insertion 350 ps, skew 80 ps; no overflow; every top net on its spacing rule | 295.3 ps and 37.3 ps at SS on global routes; no overflow; 87 of 87 top nets on the rule | `make grt`, `runs/cts-crossings.rst` |
+| setup and hold on global routes | close to 0 | setup +0.2 ps at SS, hold +9.1 ps at FF | `make grt` |
+| layout after routing: timing, clocks, routing, DRC, LVS, IR drop, power, hold cells | the locked limits and the plan's targets | not measured: the route had not ended | `make signoff` |
 
 ## What is closed and what is open
 
@@ -80,12 +88,13 @@ Closed:
 
 Open:
 
-- Release 2.0's layout and sign-off. The tree stage on its placement first
-  failed because the global router drops the top nets' spacing rule from
-  its own route where a load pin lies under a crossing of an M6 and an M7
-  strap; the rule stays on the net, and the stage now checks the database
-  (`runs/cts-crossings.rst`). The run from the tree stage on has not
-  ended.
+- Release 2.0's layout after the global route, and its sign-off. The
+  tree stage on its placement first failed because the global router
+  drops the top nets' spacing rule from its own route where a load pin
+  lies under a crossing of an M6 and an M7 strap. The rule stays on the
+  net, and the stages now check the database (`runs/cts-crossings.rst`).
+  Whether the detailed router keeps the rule on those nets without
+  markers is not known yet.
 - A channel stream that starts one to three slots behind the sample
   stream after a core reset cannot be told from one that leads by three
   to one slots with a 2-bit slot number, and is then paired four slots
