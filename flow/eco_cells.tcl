@@ -71,20 +71,51 @@ foreach inst [$block getInsts] {
     lappend delay_cells $inst
   }
 }
+# A cell that only a scan path passes has no arrival in func, so its delay
+# is taken in the mode that times it. A cell that neither mode times stays.
+proc measured_delay {inst} {
+  set in [get_pins [$inst getName]/A]
+  set out [get_pins [$inst getName]/Y]
+  set delay ""
+  foreach edge {rise fall} {
+    set from [get_property $in arrival_min_$edge]
+    set to [get_property $out arrival_min_$edge]
+    if {[string is double -strict $from] && [string is double -strict $to] && abs($from) < 1e6 && abs($to) < 1e6} {
+      set step [expr {$to - $from}]
+      if {$delay eq "" || $step > $delay} {
+        set delay $step
+      }
+    }
+  }
+  return $delay
+}
+
+proc measured_slack {inst} {
+  set slack [get_property [get_pins [$inst getName]/Y] slack_min]
+  if {[string is double -strict $slack] && abs($slack) < 1e6} {
+    return $slack
+  }
+  return 1e6
+}
+
 array set cell_slack {}
 array set cell_delay {}
 foreach inst $delay_cells {
-  set in [get_pins [$inst getName]/A]
-  set out [get_pins [$inst getName]/Y]
-  set rise [expr {[get_property $out arrival_min_rise] - [get_property $in arrival_min_rise]}]
-  set fall [expr {[get_property $out arrival_min_fall] - [get_property $in arrival_min_fall]}]
-  set cell_delay($inst) [expr {max($rise, $fall)}]
-  set cell_slack($inst) [get_property $out slack_min]
+  set cell_delay($inst) [measured_delay $inst]
+  set cell_slack($inst) [measured_slack $inst]
 }
 uplevel #0 [list source $flow_root/constraints/shift.sdc]
 unset_case_analysis [get_ports scan_en]
 foreach inst $delay_cells {
-  set cell_slack($inst) [expr {min($cell_slack($inst), [get_property [get_pins [$inst getName]/Y] slack_min])}]
+  set delay [measured_delay $inst]
+  if {$cell_delay($inst) eq "" || ($delay ne "" && $delay > $cell_delay($inst))} {
+    set cell_delay($inst) $delay
+  }
+  set cell_slack($inst) [expr {min($cell_slack($inst), [measured_slack $inst])}]
+  if {$cell_delay($inst) eq "" || $cell_slack($inst) >= 1e6} {
+    set cell_slack($inst) 0.0
+    set cell_delay($inst) 1e6
+  }
 }
 read_constraints
 

@@ -104,7 +104,23 @@ its rule in the database. After its repairs, on the global routes::
     worst slack min 9.1
     top rules: 87 top nets carry clock_top
 
-Whether the detailed router keeps the rule on the four nets without
-markers is not known yet: the route stage had not ended when this record
-was written.
+The route stage (``r2-route-1``) kept the rule on every top net and ended
+with 0 router markers (34,698 after the first pass, 5,395 after the
+second, 0 after the last). On its own extraction it left setup at
+-25.5 ps at SS and hold at -8.1 ps at FF, with 83 slew misses, for the
+ECO stage to mend.
+
+The ECO stage's first run stopped in its new delay-cell trim on a cell
+that only a scan path passes, whose func arrival is infinite::
+
+    Error: eco_cells.tcl, 83 domain error: argument not in valid range
+
+The trim now takes such a cell's delay in the mode that times it and
+leaves a cell that neither mode times. Its second run took out 387 of the
+3,622 delay cells at the 15 ps margin::
+
+    eco trim: 387 of 3622 delay cells in 3544 chains go at a hold margin of 15 ps
+
+The rest of the ECO stage, the final stage and sign-off had not run when
+this record was written.
 

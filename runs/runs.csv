@@ -59,3 +59,4 @@ r2-cts-2,96361,6_cts (stopped on the route check: clock_h1_1_net 241.7 um for 16
 r2-cts-3,96361,6_cts (stopped in legalization: DPL-0033; H level 1 69.7 ps),not recorded,not recorded,not recorded,0,not run,not recorded,not recorded,not recorded,cts-crossings.rst
 r2-cts-4,96361,6_cts,-16.0,-227.0,-4.2,0 after the rule was dropped from two routes,not run,29084,3364,343.3,cts-crossings.rst
 r2-grt-1,96361,7_grt,0.2,0.0,9.1,0,not run,not recorded,not recorded,not recorded,cts-crossings.rst
+r2-route-1,96361,7_route,-25.5,-61.1,-8.1,0,0 markers,not recorded,3622,not recorded,cts-crossings.rst

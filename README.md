@@ -31,9 +31,12 @@ coverage, mutants and model check pass, and the layout run has passed the
 tree and global route stages: 96,361 cells from synthesis, clock sinks
 from 257.9 to 295.3 ps at SS on the global routes (skew 37.3 ps), setup
 +0.2 ps and hold +9.1 ps on the global routes, no overflow. The detailed
-route, the ECO stage, the final stage and sign-off have not run to their
-end. The figures come from the RTL and bench of commit `af0e733` and the
-flow of commit `36d53ed`.
+route ended with 0 router markers, and every top net of the tree kept its
+spacing rule; it leaves -25.5 ps of setup and -8.1 ps of hold for the ECO
+stage, which has started. The ECO stage's end, the final stage and
+sign-off have not run. The figures come from the RTL and bench of commit
+`af0e733` and the flow of commit `36d53ed` (the ECO stage's trim from
+this README's commit).
 
 Release 1.5 (commit `9d8ba97`) is the last release signed off (SIGNOFF
 PASS in the full run and the release run, `runs/release-1.5.rst`), and
@@ -65,7 +68,8 @@ not measured yet; release 1.6's are in `runs/release-1.6.rst`.
 | outline, pins, scan | 1.6 to 1, 52%; pins on their edges; 16 core chains within 5% | 282.96 x 176.85 um; pins as planned; chains of 967 and 968 flops, ring chain 216 | `make place`, `make check` |
 | clock tree and global route | insertion 350 ps, skew 80 ps; no overflow; every top net on its spacing rule | 295.3 ps and 37.3 ps at SS on global routes; no overflow; 87 of 87 top nets on the rule | `make grt`, `runs/cts-crossings.rst` |
 | setup and hold on global routes | close to 0 | setup +0.2 ps at SS, hold +9.1 ps at FF | `make grt` |
-| layout after routing: timing, clocks, routing, DRC, LVS, IR drop, power, hold cells | the locked limits and the plan's targets | not measured: the route had not ended | `make signoff` |
+| detailed route | no violations | 0 router markers; setup -25.5 ps and hold -8.1 ps before the ECO stage | `make route` |
+| final layout: timing, clocks, routing, DRC, LVS, IR drop, power, hold cells | the locked limits and the plan's targets | not measured: the ECO and final stages had not ended | `make signoff` |
 
 ## What is closed and what is open
 
@@ -92,9 +96,8 @@ Open:
   tree stage on its placement first failed because the global router
   drops the top nets' spacing rule from its own route where a load pin
   lies under a crossing of an M6 and an M7 strap. The rule stays on the
-  net, and the stages now check the database (`runs/cts-crossings.rst`).
-  Whether the detailed router keeps the rule on those nets without
-  markers is not known yet.
+  net, the stages now check the database, and the detailed route kept it
+  with 0 markers (`runs/cts-crossings.rst`).
 - A channel stream that starts one to three slots behind the sample
   stream after a core reset cannot be told from one that leads by three
   to one slots with a 2-bit slot number, and is then paired four slots
