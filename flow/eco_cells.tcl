@@ -37,7 +37,12 @@ report_eco_timing "routed, func"
 # paths are the same at every cell, so the slack of its worst path, less
 # the delay already taken out above it, is shared out from its last cell
 # upwards.
-set hold_margin 15
+#
+# The margin is that of the tree and global route stages, 10 ps. On the
+# routed database most endpoints lie between 10 and 15 ps at FF, where the
+# global route stage's repair leaves them, and a wider margin gives each of
+# them one more delay cell (2,851 at 15 ps, runs/release-2.0.rst).
+set hold_margin 10
 proc is_delay_cell {inst} {
   return [expr {$inst ne "" && [string match HB*xp67_* [[$inst getMaster] getName]]}]
 }
@@ -309,10 +314,10 @@ foreach miss $clock_misses {
 
 # HOLD
 # Func hold at the fast corner, then shift hold with scan_en free as in the
-# tree stage. The margin covers the difference between the route stage's
-# extraction and the new cells' estimated wires: with 5 ps, the worst
-# endpoint (a Gram memory's write data) came out at -3.6 ps at FF after
-# the incremental route and extraction.
+# tree stage, at the trim's margin. The margin covers the difference
+# between the route stage's extraction and the route of the new cells:
+# with 5 ps, the worst endpoint (a Gram memory's write data) came out at
+# -3.6 ps at FF after the route and extraction.
 proc repair_hold {label} {
   repair_timing -hold -hold_margin $::hold_margin
   uplevel #0 [list source $::flow_root/constraints/shift.sdc]
