@@ -73,8 +73,9 @@ GRT_IN := flow/route_global.tcl flow/common.tcl constraints/func.sdc $(DESIGN)/6
 ROUTE_IN := flow/route.tcl flow/common.tcl constraints/func.sdc $(DESIGN)/7_grt.odb
 ECO_IN := flow/eco.tcl flow/eco_cells.tcl flow/eco_route.tcl flow/common.tcl constraints/func.sdc \
   constraints/shift.sdc $(DESIGN)/7_route.odb $(DESIGN)/7_route.spef
+VIAS_IN := flow/eco_vias.tcl flow/eco_vias_move.tcl flow/eco_vias_route.tcl flow/eco_vias_pairs.tcl flow/common.tcl constraints/func.sdc $(DESIGN)/8_eco_route.odb
 FINAL_IN := flow/finish.tcl flow/eco_hold_swaps.tcl flow/eco_swaps.tcl flow/common.tcl constraints/func.sdc \
-  constraints/shift.sdc $(DESIGN)/8_eco_route.odb
+  constraints/shift.sdc $(DESIGN)/8_vias.odb
 GDS_IN := scripts/stream_gds.py $(PLATFORM)/asap7.lyt $(DESIGN)/8_final.def $(DESIGN)/8_final.odb
 
 .PHONY: platform synth floorplan pdn gpl place
@@ -96,10 +97,10 @@ gpl: pdn
 place: gpl
 	$(call run_stage,$(DESIGN)/5_place.odb,$(PLACE_IN),$(OPENROAD_STAGE) flow/place_detail.tcl)
 
-.PHONY: cts grt route eco final gds
+.PHONY: cts grt route eco vias final gds
 cts grt: private FLOW_THREADS = $(BACKEND_THREADS)
 # The ECO stage routes the whole design again.
-route eco: private FLOW_THREADS = $(ROUTE_THREADS)
+route eco vias: private FLOW_THREADS = $(ROUTE_THREADS)
 final: private FLOW_THREADS = $(BACKEND_THREADS)
 
 # The global router drops a net's non-default rule from its own route when
@@ -127,7 +128,12 @@ route: grt
 eco: route
 	$(call run_stage,$(DESIGN)/8_eco_route.odb,$(ECO_IN),$(OPENROAD_STAGE) flow/eco.tcl,,$(call keeps_rules,8_eco_route))
 
-final: eco
+# Cells whose own V1 cuts lie too close to a routed one move and are
+# routed again (flow/eco_vias.tcl).
+vias: eco
+	$(call run_stage,$(DESIGN)/8_vias.odb,$(VIAS_IN),$(OPENROAD_STAGE) flow/eco_vias.tcl,,$(call keeps_rules,8_vias))
+
+final: vias
 	$(call run_stage,$(DESIGN)/8_final.odb,$(FINAL_IN),$(OPENROAD_STAGE) flow/finish.tcl)
 
 gds: final

@@ -14,14 +14,14 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage 8_eco_route
+load_stage 8_vias
 set block [ord::get_db_block]
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $design_dir/8_eco_route.spef
+write_spef $design_dir/8_vias.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $design_dir/8_eco_route.spef
+  read_spef -corner $corner $design_dir/8_vias.spef
 }
 
 set swap_file $design_dir/8_final.swaps

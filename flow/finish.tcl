@@ -18,7 +18,7 @@ close $channel
 exec $openroad -no_init -no_splash -exit $flow_root/flow/eco_swaps.tcl >@ stdout 2>@ stderr
 
 set ::clock_tree_built 1
-load_stage 8_eco_route
+load_stage 8_vias
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
@@ -72,7 +72,7 @@ if {$open > 0} {
 
 # ECO TIMING
 foreach corner {slow fast} {
-  read_spef -corner $corner $design_dir/8_eco_route.spef
+  read_spef -corner $corner $design_dir/8_vias.spef
 }
 puts "after the hold and slew ECO: [violations]"
 report_worst_slack -max -digits 1

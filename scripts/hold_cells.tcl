@@ -17,7 +17,7 @@ if {[info exists ::env(HOLD_CELLS_OUT)]} {
   set out_dir $::env(HOLD_CELLS_OUT)
   file mkdir $out_dir
 }
-set stages {6_cts 7_grt 7_route 8_eco_route 8_final 9_relax 10_clamp 11_rowshift 12_gating 13_gating_hold}
+set stages {6_cts 7_grt 7_route 8_eco_route 8_vias 8_final 9_relax 10_clamp 11_rowshift 12_gating 13_gating_hold}
 
 proc fail {message} {
   puts "hold cells: FAIL $message"
