@@ -1,20 +1,20 @@
 name,figure,value
 det_slice,bench_lanes,8
 det_slice,bench_subcarrier_cycles,70
-det_slice,cell_area_um2,16178.7
+det_slice,cell_area_um2,15916.1
 det_slice,core_area_um2,49888.7
 det_slice,die_area_um2,50041.5
 det_slice,excepted_endpoints,472
 det_slice,exceptions,16
-det_slice,hold_slack_ns,0.007179
+det_slice,hold_slack_ns,0.003737
 det_slice,lane_cycles,560
 det_slice,max_delays_ns,1
 det_slice,period_ns,1
-det_slice,power_mw,146.405
-det_slice,setup_slack_ns,0.000215
-det_slice,synth_cells,96372
-det_slice,timed_endpoints,68629
-det_slice,wire_length_um,882534
+det_slice,power_mw,101.583
+det_slice,setup_slack_ns,0.000306
+det_slice,synth_cells,96344
+det_slice,timed_endpoints,66055
+det_slice,wire_length_um,889401
 det_slice_eco,bench_lanes,8
 det_slice_eco,bench_subcarrier_cycles,70
 det_slice_eco,cell_area_um2,16181.7
