@@ -132,8 +132,9 @@ commit. They are not part of the build.
        paths kept 10 ps without them and added 156, 3,937 cells of
        401.8 um2 in all, within the budget (run record *Macro clock
        gating: ECO*). The flow's ECO stage takes out every delay cell
-       whose paths keep 15 ps without it, and ``make hold-cells`` in
-       ``make signoff`` fails above 5,000
+       whose paths keep 10 ps without it and repairs hold at 10 ps;
+       release 2.0 has 3,279 cells of 334.7 um2 (run record *Release
+       2.0*), and ``make hold-cells`` in ``make signoff`` fails above 5,000
    * - DR-11
      - Straps at a 10 um pitch drop 19 to 24 mV against 21 mV, and wider
        straps exceed a quarter of M6 and M7.
@@ -530,7 +531,7 @@ bit-exact model.
      - The measurement found chains with far more slack than their
        delay (a channel bank's address bit at 49.9 ps at FF behind two
        HB4xp67 of 36 ps each). The flow's ECO stage takes out a cell only
-       where the worst path through it keeps the stage's 15 ps margin in
+       where the worst path through it keeps the stage's 10 ps margin in
        func and shift, and repairs hold again at the same margin.
      - ``make hold-cells``, sign-off's ``slack`` at FF
    * - RG-8

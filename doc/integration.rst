@@ -10,9 +10,8 @@ estimates rest on the typical-only views of the SRAM macros.
 The block described here is release 2.0, which the layout flow builds
 from the tree's RTL (``make gds``). It has the relaxed pair step, the
 scaled clamp, the part shift for each row and a clock gate in front of
-every macro clock pin (``plan.rst``). Its layout run is in progress, and
-release 2.0 is not signed off. A figure of the layout that the run has not
-given yet is marked as pending, with a note of what it is.
+every macro clock pin (``plan.rst``), and it is signed off (run record
+*Release 2.0*).
 `Figures of release 2.0`_ collects the figures of the layout in one place,
 and the open items are listed in `Open items`_.
 
@@ -492,41 +491,61 @@ Every other line is the kit's own.
 Figures of release 2.0
 ----------------------
 
-The layout run of release 2.0 has not finished, so none of its layout
-figures is measured yet. ``make signoff`` on a clean checkout builds the
-layout and gives them, with sign-off and the block's own checks, and
-``make reports`` on the same final database gives the drops at SS and FF
-(`Reports`_). The targets are:
+Figures of the final database of release 2.0 (commit ``bc35b41``), from
+sign-off's full run and the block's own checks (run record *Release
+2.0*). Timing figures of paths through the macros rest on their
+typical-only views.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - target
+     - release 2.0
      - run
-   * - ``core_clk`` insertion delay and skew, SS and FF
+   * - ``core_clk`` insertion delay and skew, SS
      - 350 ps, 80 ps
-     - ``make clock-report`` in ``make signoff``
-   * - ``core_clk`` port skew, worst corner
+     - 331.7 ps, 59.5 ps (sinks 272.3 to 331.7 ps, mean 296.0 ps)
+     - ``make clock-report``
+   * - ``core_clk`` insertion delay and skew, FF
+     - 350 ps, 80 ps
+     - 241.4 ps, 48.7 ps (sinks 192.8 to 241.4 ps, mean 210.2 ps)
+     - ``make clock-report``
+   * - ``core_clk`` port skew, SS
      - 50 ps
-     - ``make signoff``
+     - 23.3 ps over 601 port registers
+     - ``make signoff`` (``clocks``)
    * - clock-pin slew at TT
      - 60 ps
-     - ``make signoff``
-   * - setup and hold WNS, ``func`` and ``shift``, SS and FF
+     - 28.8 ps (sign-off), 40.2 ps (clock report, every clock pin)
+     - ``make signoff``, ``make clock-report``
+   * - setup and hold WNS, ``func``, SS and FF
      - 0 ps
+     - setup +0.3 ps at SS, hold +3.7 ps at FF (+24.9 ps at SS)
      - ``make signoff``, ``make reports``
-   * - static drop, TT, workload
-     - 21 mV (3%)
+   * - setup and hold WNS, ``shift``
+     - 0 ps
+     - setup +653.6 ps at SS, hold +8.6 ps at FF
      - ``make signoff``
+   * - static drop, TT, workload, VDD and VSS
+     - 21 mV (3%)
+     - 9.0 mV (1.28%) and 10.6 mV (1.51%)
+     - ``make signoff`` (``ir``)
    * - static drop VDD and VSS, SS and FF, default activity
      - 18.9 and 23.1 mV (3%)
+     - SS 5.9 and 7.7 mV; FF 5.5 and 7.9 mV
      - ``make reports``
+   * - power, TT, workload
+     - none
+     - 101.6 mW, of it 62.7 mW in the macros' views
+     - ``make signoff`` (``power``)
    * - hold cells
      - about 5,000 (review row DR-10)
-     - ``make hold-cells`` in ``make signoff``
+     - 3,279 of 334.7 um2
+     - ``make hold-cells``
    * - SLVT share, final database
      - at most 28% of cells
+     - 2.1% (2,341 of 108,928)
      - ``make final-check``
 
 The power figure rests on the bench's workload, which uses channel banks

@@ -1464,16 +1464,18 @@ the route stage's extraction. The tree and global route stages repair hold
 with 10 ps of margin on estimated wires, and with the routed wires many of
 their delay cells are no longer needed. The stage therefore first takes
 out every delay cell whose worst hold path, in ``func`` and in ``shift``
-with ``scan_en`` free, keeps 15 ps of hold without it. The paths through a
+with ``scan_en`` free, keeps 10 ps of hold without it. The paths through a
 chain of delay cells, each of whose outputs feeds only the next, are the
 same at every cell, so the chain's worst slack is shared out from its last
 cell upwards. Where a cell went, or the database still misses hold in
 either mode or has slew or load misses, the stage runs ``repair_design``,
-hold repair with the same 15 ps of margin in both modes, and a delay cell
+hold repair with the same 10 ps of margin in both modes, and a delay cell
 at any endpoint that hold repair leaves, with the existing cells locked.
-The margin covers the wires of the changed nets, which the stage can only
-estimate: with 5 ps, the worst endpoint came out at -3.6 ps at FF after
-the route. Every signal net then loses its wires and is routed again from
+The margin is that of the tree and global route stages, whose repair
+leaves most endpoints between 10 and 15 ps after the route; a wider one
+gives each of them one more delay cell. It covers the wires of the changed
+nets, which the stage can only estimate: with 5 ps, the worst endpoint
+came out at -3.6 ps at FF after the route. Every signal net then loses its wires and is routed again from
 its global route (``flow/eco_route.tcl``), so that the top nets are laid
 under their rule again. A route that stops on a pin without an access
 point (DRT-1231, ``runs/eco-route.rst``) takes that net's wires off as well
@@ -1481,7 +1483,18 @@ and runs again, up to three times, and the stage fails on any router
 marker or open net. Where nothing misses, the routed database goes on
 unchanged.
 
-The final stage reads the extraction of the ECO's routed database (OpenRCX,
+The router does not know the kit's corner-to-corner rule for V1 cuts
+(V1.S.2, 23 nm), and some cells, the ICGx8DC clock gates among them, have
+V1 cuts of their own inside their pins. The vias stage (``8_vias``,
+``flow/eco_vias.tcl``) searches the ECO's routed database for pairs of V1
+cuts, one of them routed, closer than 23 nm corner to corner. It moves
+the cell of each pair by the fewest free sites, up to three, or mirrors it
+in its place, takes the wires off the cell's nets and the top nets of the
+tree, and routes them again, with the same handling of pins without
+access points. It fails on a pair of two routed cuts, on a router marker
+and on any pair left after the route.
+
+The final stage reads the extraction of the vias stage's database (OpenRCX,
 the kit's rules) and repairs setup by flavour swaps alone: a cell's LVT,
 RVT and SLVT flavours share footprint and pins, so no cell moves and no
 wire changes. ``flow/eco_swaps.tcl`` finds the swaps in a session of its

@@ -342,6 +342,12 @@ cannot read. ``scripts/check_views.tcl``, the last step of ``make views``,
 fails on a missing or empty view, on a layer above M7 in the abstract and
 on a fast timing model that is not faster than the slow one.
 
+Two checks inside the flow stop a stage. ``scripts/check_top_rules.tcl``,
+after the tree, global route, ECO and vias stages, fails when a top net of
+the clock tree has lost its spacing rule in the stage's database. The vias
+stage (``flow/eco_vias_pairs.tcl``) fails when a pair of V1 cuts, one of
+them routed, lies closer than 23 nm corner to corner after its route.
+
 Each has a negative target or run that passes only when the check fails
 where it should.
 
@@ -377,6 +383,17 @@ where it should.
      - a fast model written with both corners loaded, a missing SPEF
      - both fail
      - as expected (run record *Hand-off view check on bad views*)
+   * - top rules
+     - the placed database (no tree) and the tree's database with the rule
+       taken off ``clock_h1_2_net``
+     - both fail
+     - as expected (run record *Clock tree of release 2.0: top nets at
+       strap crossings*)
+   * - V1 pairs
+     - release 2.0's ECO route, where sign-off's ``drc`` found a V1.S.2
+       marker
+     - the search finds that pair, and the stage moves its cell
+     - as expected (run record *Release 2.0*)
 
 The chains pass on the globally placed database (run record *Scan shift
 simulation on the global placement*). ``xcheck`` first failed because

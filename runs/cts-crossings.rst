@@ -121,6 +121,6 @@ leaves a cell that neither mode times. Its second run took out 387 of the
 
     eco trim: 387 of 3622 delay cells in 3544 chains go at a hold margin of 15 ps
 
-The rest of the ECO stage, the final stage and sign-off had not run when
-this record was written.
+That run was stopped in its route; the ECO stage, the final stage and
+sign-off are in run record *Release 2.0*.
 

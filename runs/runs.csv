@@ -60,3 +60,8 @@ r2-cts-3,96361,6_cts (stopped in legalization: DPL-0033; H level 1 69.7 ps),not 
 r2-cts-4,96361,6_cts,-16.0,-227.0,-4.2,0 after the rule was dropped from two routes,not run,29084,3364,343.3,cts-crossings.rst
 r2-grt-1,96361,7_grt,0.2,0.0,9.1,0,not run,not recorded,not recorded,not recorded,cts-crossings.rst
 r2-route-1,96361,7_route,-25.5,-61.1,-8.1,0,0 markers,not recorded,3622,not recorded,cts-crossings.rst
+r2-eco-1,96361,8_eco (margin 15 ps; stopped in its route; before routing),-21.3,not recorded,15.0,not run,not run,not recorded,about 6120 (3622 - 387 + 2853 + 32 from the log),not recorded,release-2.0.rst
+r2-eco-2,96361,8_eco_route (margin 10 ps),-30.5,not recorded,-3.9,0,0 markers,not recorded,3279,not recorded,release-2.0.rst
+r2-final-1,96361,8_final (on r2-eco-2),0.3,0.0,3.1,0,1 V1.S.2 marker in sign-off's drc,15916,3279,334.7,release-2.0.rst
+r2-vias-1,96361,8_vias,-30.6,not recorded,-5.0,0,0 markers and 0 V1 pairs,not recorded,3279,334.7,release-2.0.rst
+release-2.0,96361,8_final,0.31,0.0,3.74,0,0 markers,15916,3279,334.7,release-2.0.rst

@@ -8,16 +8,16 @@ matrix inverse, and sends Gray-coded max-log LLRs (QPSK to 256-QAM, 6 bits)
 to the LDPC decoders. It is built flat on ASAP7 at 1.0 GHz on a reduced
 metal stack (M1 to M7), with 17 SRAM macros.
 
-![placed layout of release 2.0](runs/det_slice_place.png)
+![routed layout of release 2.0](runs/det_slice_route.png)
 
-**Release 2.0 is open: its RTL and bench are closed, and its layout run
-has not finished, so it is not signed off. No signed-off release is free
-of the three faults that release 2.0 mends.**
+**Release 2.0 is the block to integrate. It is signed off: SIGNOFF PASS
+in the full run and the release run of `signoff/det_slice.toml`, and
+every own check of `make signoff` passes.**
 
-Release 2.0 is the tree as it stands: the function of release 1.6 (the
-relaxed pair step, the scaled clamp, the part shift for each row and a
-clock gate in front of every macro clock pin) in the RTL itself, with
-three faults mended (`runs/reset-mends.rst`):
+Release 2.0 is the function of release 1.6 (the relaxed pair step, the
+scaled clamp, the part shift for each row and a clock gate in front of
+every macro clock pin) in the RTL itself, with three faults mended
+(`runs/reset-mends.rst`):
 
 - after a core reset in steady full-rate traffic, sets two or three slots
   ahead were discarded as late and every later slot took the wrong set;
@@ -26,50 +26,42 @@ three faults mended (`runs/reset-mends.rst`):
 - two drops into one bank pair during background Gram work credited the
   abandoned work to the next set.
 
-It is built by a new layout run of the flow, not by an ECO. Its bench,
-coverage, mutants and model check pass, and the layout run has passed the
-tree and global route stages: 96,361 cells from synthesis, clock sinks
-from 257.9 to 295.3 ps at SS on the global routes (skew 37.3 ps), setup
-+0.2 ps and hold +9.1 ps on the global routes, no overflow. The detailed
-route ended with 0 router markers, and every top net of the tree kept its
-spacing rule; it leaves -25.5 ps of setup and -8.1 ps of hold for the ECO
-stage, which has started. The ECO stage's end, the final stage and
-sign-off have not run. The figures come from the RTL and bench of commit
-`af0e733` and the flow of commit `36d53ed` (the ECO stage's trim from
-this README's commit).
+It is built by a new layout run of the flow from synthesis, not by an
+ECO, and signed off with `signoff/det_slice.toml` (`runs/release-2.0.rst`).
+Its layout figures come from commit `bc35b41`, on the RTL and bench of
+commit `af0e733`, which later commits leave unchanged.
 
-Release 1.5 (commit `9d8ba97`) is the last release signed off (SIGNOFF
-PASS in the full run and the release run, `runs/release-1.5.rst`), and
-releases 1.2 to 1.4 before it. All of them have the three faults. Release
-1.6 (commit `142a3f0`) passed every sign-off check but one goal of its
-own and was never signed off (`runs/release-1.6.rst`). The ECO scripts,
-patches and sign-off configurations of releases 1.3 to 1.6 stay in `eco/`,
-`scripts/measure.mk` and `signoff/`, outside the build and CI. They run at
-commit `4c30ce6` (`make signoff-1.5`, `make signoff` for release 1.6).
-
-For chip integration, release 1.5 is the signed-off block, with the three
-faults. Release 2.0 takes its place once it is signed off.
+Releases 1.2 to 1.5 were signed off before it and all have the three
+faults; release 1.5 (commit `9d8ba97`, `runs/release-1.5.rst`) was the
+last. Release 1.6 (commit `142a3f0`) passed every sign-off check but one
+goal of its own and was never signed off (`runs/release-1.6.rst`). The
+ECO scripts, patches and sign-off configurations of releases 1.3 to 1.6
+stay in `eco/`, `scripts/measure.mk` and `signoff/`, outside the build
+and CI. They run at commit `4c30ce6` (`make signoff-1.5`, `make signoff`
+for release 1.6).
 
 ## Targets and measured results
 
-Figures come from release 2.0 (`runs/reset-mends.rst` and the runs named)
-where it has them. Layout figures of release 2.0 after the global route are
-not measured yet; release 1.6's are in `runs/release-1.6.rst`.
+Figures come from release 2.0: the full sign-off run, the own checks of
+`make signoff` and the runs named (`runs/release-2.0.rst`).
 
 | target | limit | release 2.0 | run |
 |---|---|---|---|
 | throughput, cycles x lanes per subcarrier-symbol | at most 576 | 70 x 8 = 560 | bench `+test=workload` |
 | lanes | 6 to 8 | 8 | bench `+test=workload` |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | all 12 runs pass; 99.9% lines, 98.9% branches; all mutants killed | `make mutants` |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | all 12 runs pass; 99.9% lines, 98.9% branches; all mutants killed | `make mutants`, `make signoff` |
 | the three faults | a run for each that fails before the mends and passes after | `steady_reset`, `reset_bind`, `double_drop` (three runs) | `make bench`, `runs/reset-mends.rst` |
 | detection, worst user against ZF | gain of at least 1 dB on every channel case | smallest gain 1.6 dB | `make model-check`, `doc/plan.rst` (Measured loss) |
 | contraction of every pair of every case | below 1, listed pairs apart | 0.9990; six pairs of `singular` listed (largest 1.304) | `make model-check` |
-| size | about 96,400 cells at 8 lanes, within the locked 100,000 | 96,361 cells after synthesis | `make synth` |
-| outline, pins, scan | 1.6 to 1, 52%; pins on their edges; 16 core chains within 5% | 282.96 x 176.85 um; pins as planned; chains of 967 and 968 flops, ring chain 216 | `make place`, `make check` |
-| clock tree and global route | insertion 350 ps, skew 80 ps; no overflow; every top net on its spacing rule | 295.3 ps and 37.3 ps at SS on global routes; no overflow; 87 of 87 top nets on the rule | `make grt`, `runs/cts-crossings.rst` |
-| setup and hold on global routes | close to 0 | setup +0.2 ps at SS, hold +9.1 ps at FF | `make grt` |
-| detailed route | no violations | 0 router markers; setup -25.5 ps and hold -8.1 ps before the ECO stage | `make route` |
-| final layout: timing, clocks, routing, DRC, LVS, IR drop, power, hold cells | the locked limits and the plan's targets | not measured: the ECO and final stages had not ended | `make signoff` |
+| size | about 96,400 cells at 8 lanes, within the locked 100,000 | 96,361 cells after synthesis (sign-off counts 96,344); 108,928 in the final database | `make synth`, `make signoff` |
+| outline, pins, scan | 1.6 to 1, 52%; pins on their edges; 16 core chains within 5% | 282.96 x 176.85 um; pins as planned; chains of 967 and 968 flops, ring chain 216 | `make final-check` |
+| setup and hold at 1.0 GHz | 0 ps, every mode and corner | setup +0.3 ps at SS, hold +3.7 ps at FF (`func`); `shift` +653.6 and +8.6 ps | `make signoff` (`slack`) |
+| clock tree | insertion 350 ps, skew 80 ps, port skew 50 ps, clock-pin slew 60 ps | 331.7 ps and 59.5 ps at SS, 241.4 ps and 48.7 ps at FF; port skew 23.3 ps; slew 28.8 ps at TT | `make clock-report`, `make signoff` (`clocks`) |
+| routing and DRC | no router marker, no DRC marker | 0 router markers; sign-off's `drc`, `routing` and `lvs` pass; no V1 pair under 23 nm in the whole die | `make signoff`, `make vias` |
+| static drop, TT, workload | 3% | 1.28% VDD, 1.51% VSS | `make signoff` (`ir`), `make ir-map` |
+| power, TT, workload | none | 101.6 mW (62.7 mW in the macros' views, estimates); leakage 2.43 mW at TT, 4.10 mW at SS | `make signoff` (`power`), `make leakage` |
+| hold cells | about 5,000 (review row DR-10) | 3,279 cells of 334.7 um2 | `make hold-cells` |
+| sign-off | SIGNOFF PASS in the full run and the release run | SIGNOFF PASS in both (28 and 29 checks passed); every own check passes | `make signoff`, `signoff run signoff/det_slice.toml --release` |
 
 ## What is closed and what is open
 
@@ -87,17 +79,19 @@ Closed:
   minimum-width, spaced top nets, each macro's own clock gate as a leaf
   beside its pin), an ECO stage on the routed database that first takes
   out the delay cells that the routed wires no longer need and then adds
-  cells where they are still needed, flavour swaps for the last setup,
-  slew and hold misses, and hand-off views and reports.
+  cells where they are still needed, a stage that mends V1 cuts too close
+  to a cell's own, flavour swaps for the last setup, slew and hold misses,
+  and hand-off views and reports.
+- Release 2.0's layout and its sign-off (`runs/release-2.0.rst`).
 
 Open:
 
-- Release 2.0's layout after the global route, and its sign-off. The
-  tree stage on its placement first failed because the global router
-  drops the top nets' spacing rule from its own route where a load pin
-  lies under a crossing of an M6 and an M7 strap. The rule stays on the
-  net, the stages now check the database, and the detailed route kept it
-  with 0 markers (`runs/cts-crossings.rst`).
+- Sign-off's `drc` judges 105 of the die's 522 windows. The vias stage's
+  own search covers the V1 corner rule over the whole die; the deck's
+  other rules were not run on the other windows.
+- The vias stage needed all three of its route attempts on release 2.0,
+  since two scan-enable nets lost their pin access when the router
+  computed it again; a fourth such net would stop the stage.
 - A channel stream that starts one to three slots behind the sample
   stream after a core reset cannot be told from one that leads by three
   to one slots with a 2-bit slot number, and is then paired four slots
@@ -109,6 +103,8 @@ Open:
   `model_relax_arithmetic`).
 - Six pairs of the case `singular` keep a contraction of 1 or more (row
   `model_singular_pairs`).
+- The macros have typical-only views, so their timing at SS and FF, their
+  power and the drop they cause are estimates.
 
 ## Using the repository
 
@@ -128,7 +124,7 @@ the floorplan and scan check, and the model check.
 
 | target | what it does |
 |---|---|
-| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow up to that stage; a stage runs again only when the content of its inputs changes |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make vias`, `make final`, `make gds` | the flow up to that stage; a stage runs again only when the content of its inputs changes |
 | `make signoff` | the whole flow to GDS, the full sign-off run of `signoff/det_slice.toml` and the project's own checks (hours); `SIGNOFF_FLAGS=--record` renews the rows of `runs/signoff.csv` |
 | `make bench`, `make mutants` | sign-off's bench, and the bench with mutants and coverage |
 | `make model-check` | the bit-exact model's check; a miss that `signoff/pending` lists is reported as a listed miss |
