@@ -171,7 +171,11 @@ them, +3.7 ps after).
 
 The search is the stage's own and covers the V1 corner rule alone. Sign-off's
 ``drc`` draws 105 of the die's 522 windows, so the other rules of the
-deck are judged in those windows only.
+deck are judged in those windows only. A run of the flow's KLayout deck
+(``$FLOW_HOME/platforms/asap7/drc/asap7.lydrc``) on the whole GDS was
+started twice, once whole and once without its device-layer sections, and
+stopped after 30 and 45 minutes, still in the device and V0 rules; it gave
+no result.
 
 Verdicts
 --------
