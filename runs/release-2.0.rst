@@ -174,7 +174,7 @@ The search is the stage's own and covers the V1 corner rule alone. Sign-off's
 deck are judged in those windows only. A run of the flow's KLayout deck
 (``$FLOW_HOME/platforms/asap7/drc/asap7.lydrc``) on the whole GDS was
 started twice, once whole and once without its device-layer sections, and
-stopped after 30 and 45 minutes, still in the device and V0 rules; it gave
+stopped after about 40 and 45 minutes, still in the device and V0 rules; it gave
 no result.
 
 Verdicts
