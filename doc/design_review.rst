@@ -574,7 +574,10 @@ bit-exact model.
        behind reads exactly as one 3 to 1 slots ahead, and the interface
        must realign leads of two and three sets. *Eupen-DET interface*
        states the case and that a source must not restart the channel
-       stream behind the sample stream.
+       stream behind the sample stream. It also states that a lead of
+       four slots or more, which a slot without a set adds to steady
+       full-rate traffic, pairs every symbol with the set four slots
+       after its own.
      - none possible
    * - RM-3
      - The register that names the older of two stored sets changed only

@@ -255,13 +255,17 @@ examine is at most two slots older or one slot newer.
 
 From a core reset until the first set is taken by rule 3, rule 4 is
 replaced. A symbol whose slot differs from the examined set's is dropped
-as in rule 5, and its ``(t - slot) mod 4`` is kept. The set is discarded as
-late only when a later symbol gives a smaller ``(t - slot) mod 4`` than the
-last dropped one, which means that the symbols have passed its slot.
-After a core reset the streams therefore realign when each set that the
-rules examine leads the symbols by 0 to 3 slots, or is passed by them in a
-step of at most three slots. This covers the leads of two and three sets
-that the channel stream has in steady full-rate traffic. A set that is 1
+as in rule 5, and its ``(t - slot) mod 4`` is kept, as is that of a set
+discarded as late. The set is discarded as late only when a later symbol
+gives a smaller ``(t - slot) mod 4`` than the value kept, which means that
+the symbols have passed its slot. After a core reset the streams therefore
+realign when each set that the rules examine leads the symbols by 0 to 3
+slots, or is passed by them in a step of at most three slots, and no two
+sets in a row are more than four slots apart. This covers the leads of two
+and three sets that the channel stream has in steady full-rate traffic
+when each slot has its set. A slot without a set adds one slot to the
+lead. A lead of four slots or more pairs every symbol with the set four
+slots after its own until the next core reset. A set that is 1
 to 3 slots behind the first symbol after a core reset cannot be told from
 one that leads by 3 to 1 slots, so it is used for the symbols four slots
 after its own, and every later set with it, until the next core reset. A

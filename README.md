@@ -14,43 +14,22 @@ metal stack (M1 to M7), with 17 SRAM macros.
 in the full run and the release run of `signoff/det_slice.toml`, and
 every own check of `make signoff` passes.**
 
-Release 2.0 is the function of release 1.6 (the relaxed pair step, the
-scaled clamp, the part shift for each row and a clock gate in front of
-every macro clock pin) in the RTL itself, with three faults mended
-(`runs/reset-mends.rst`):
-
-- after a core reset in steady full-rate traffic, sets two or three slots
-  ahead were discarded as late and every later slot took the wrong set;
-- a set accepted in the first cycles after a core reset was bound to the
-  reset configuration;
-- two drops into one bank pair during background Gram work credited the
-  abandoned work to the next set.
-
-It is built by a new layout run of the flow from synthesis, not by an
-ECO, and signed off with `signoff/det_slice.toml` (`runs/release-2.0.rst`).
-Its layout figures come from commit `bc35b41`, on the RTL and bench of
-commit `af0e733`, which later commits leave unchanged.
-
-Releases 1.2 to 1.5 were signed off before it and all have the three
-faults; release 1.5 (commit `9d8ba97`, `runs/release-1.5.rst`) was the
-last. Release 1.6 (commit `142a3f0`) passed every sign-off check but one
-goal of its own and was never signed off (`runs/release-1.6.rst`). The
-ECO scripts, patches and sign-off configurations of releases 1.3 to 1.6
-stay in `eco/`, `scripts/measure.mk` and `signoff/`, outside the build
-and CI. They run at commit `4c30ce6` (`make signoff-1.5`, `make signoff`
-for release 1.6).
+Its figures come from commit `bc35b41`, built on the RTL and bench of
+commit `af0e733`, which later commits leave unchanged. The run record
+`runs/release-2.0.rst` gives the runs, the fixes that closed the layout
+and the report excerpts.
 
 ## Targets and measured results
 
-Figures come from release 2.0: the full sign-off run, the own checks of
-`make signoff` and the runs named (`runs/release-2.0.rst`).
+Figures come from the full sign-off run, the own checks of `make signoff`
+and the runs named.
 
 | target | limit | release 2.0 | run |
 |---|---|---|---|
 | throughput, cycles x lanes per subcarrier-symbol | at most 576 | 70 x 8 = 560 | bench `+test=workload` |
 | lanes | 6 to 8 | 8 | bench `+test=workload` |
 | bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | all 12 runs pass; 99.9% lines, 98.9% branches; all mutants killed | `make mutants`, `make signoff` |
-| the three faults | a run for each that fails before the mends and passes after | `steady_reset`, `reset_bind`, `double_drop` (three runs) | `make bench`, `runs/reset-mends.rst` |
+| core reset in traffic | a directed run each for the slot rules, the binding and the Gram credit, failing on RTL without those rules | `steady_reset`, `reset_bind` and `double_drop` pass, and each fails on the RTL of commit `e613e8d` | `make bench`, `runs/reset-mends.rst` |
 | detection, worst user against ZF | gain of at least 1 dB on every channel case | smallest gain 1.6 dB | `make model-check`, `doc/plan.rst` (Measured loss) |
 | contraction of every pair of every case | below 1, listed pairs apart | 0.9990; six pairs of `singular` listed (largest 1.304) | `make model-check` |
 | size | about 96,400 cells at 8 lanes, within the locked 100,000 | 96,361 cells after synthesis (sign-off counts 96,344); 108,928 in the final database | `make synth`, `make signoff` |
@@ -68,12 +47,10 @@ Figures come from release 2.0: the full sign-off run, the own checks of
 Closed:
 
 - Specification (`doc/plan.rst`), interface (`doc/interface.rst`), review
-  table (`doc/design_review.rst`, with rows RM-1 to RM-5 for the mends),
-  test plan (`doc/testplan.rst`) and integration notes
+  table (`doc/design_review.rst`), test plan (`doc/testplan.rst`) and integration notes
   (`doc/integration.rst`).
 - Bit-exact reference model (`model/`), the RTL (`rtl/`) and its
-  self-checking testbench (`tb/`), with a directed run for each mended
-  fault.
+  self-checking testbench (`tb/`).
 - The flow from synthesis to GDS as scripts driven by make (`flow/`,
   `Makefile`), with a clock tree laid out by script (a spine and an H on
   minimum-width, spaced top nets, each macro's own clock gate as a leaf
@@ -89,13 +66,16 @@ Open:
 - Sign-off's `drc` judges 105 of the die's 522 windows. The vias stage's
   own search covers the V1 corner rule over the whole die; the deck's
   other rules were not run on the other windows.
-- The vias stage needed all three of its route attempts on release 2.0,
-  since two scan-enable nets lost their pin access when the router
-  computed it again; a fourth such net would stop the stage.
-- A channel stream that starts one to three slots behind the sample
-  stream after a core reset cannot be told from one that leads by three
-  to one slots with a 2-bit slot number, and is then paired four slots
-  off (review row RM-2, stated in `doc/interface.rst`).
+- The vias stage needs all three of its route attempts on release 2.0's
+  database, since two scan-enable nets lose their pin access when the
+  router computes it again. One more such net in a rebuild would stop
+  the stage.
+- After a core reset, a channel stream that starts one to three slots
+  behind the sample stream cannot be told from one that leads by three to
+  one slots with a 2-bit slot number, and one that leads by four slots or
+  more (three sets ahead with a slot that has no set) cannot be told from
+  one that does not lead. Both are paired four slots off until the next
+  core reset (review row RM-2, stated in `doc/interface.rst`).
 - Three relaxed sweeps of the projection leave 11.1 dB against ZF for a
   user 20 dB weaker than the rest, against 30 dB (row `model_weak_user`).
 - Four users of the strong and wide cases lie 38.1 to 39.9 dB from the
@@ -139,4 +119,8 @@ the floorplan and scan check, and the model check.
 
 The run records in `runs/` hold the decisions and the failed runs, with
 one table of all runs (`runs/runs.csv`) and the sign-off figures of each
-release (`runs/signoff.csv`).
+release (`runs/signoff.csv`). The ECO scripts, patches and sign-off
+configurations of releases 1.3 to 1.6 (`eco/`, `scripts/measure.mk` and
+the other configurations in `signoff/`) are not part of the build or CI.
+They run at commit `4c30ce6` (`make signoff-1.5`, and `make signoff` for
+release 1.6).
