@@ -41,7 +41,7 @@ SINGULAR_MISSES = {
     (3, 3): "RY-2 correlated, free sh -6",
     (4, 1): "guard residue, raw det 2364",
     (4, 2): "guard residue, raw det 2051",
-    (5, 0): "RZ-1 near-singular, raw det 45, as in release 1.4",
+    (5, 0): "RZ-1 near-singular, raw det 45",
 }
 
 
@@ -55,7 +55,7 @@ def relaxation_text():
 
 @contextlib.contextmanager
 def unrelaxed():
-    """The release 1.2 pair step, w = 1."""
+    """The plain pair step, w = 1."""
     saved = model.RELAX_NUM, model.RELAX_SHIFT
     model.RELAX_NUM, model.RELAX_SHIFT = 1, 0
     try:
@@ -310,7 +310,7 @@ def main(argv):
         print(row("errors fixed", figures["errors_fixed"], "{:7d}"))
         print(row("errors ZF", figures["errors_float"], "{:7d}"))
 
-        # GAIN OVER RELEASE 1.2
+        # GAIN OVER THE PLAIN STEP
         if name not in NOT_CHANNEL_MODEL:
             try:
                 with unrelaxed():
@@ -401,7 +401,7 @@ def main(argv):
 
     # DETECTION GAIN
     # User 5 of the weak case stays out of the gain and is given on its own.
-    print(f"Worst user's SQNR against ZF in dB at w = 1 (release 1.2) and at w = {relaxation_text()}")
+    print(f"Worst user's SQNR against ZF in dB at w = 1 (plain step) and at w = {relaxation_text()}")
     smallest = None
     for name, (released, relaxed) in gains.items():
         leave_out = (WEAK_USER,) if name == "weak" else ()

@@ -205,7 +205,7 @@ def pass_shift(n, largest, row_largest):
     rows = (s, s)
 
     # Below 0 only sh is clamped. A row whose longest product fits in n + 6
-    # bits rounds at release 1.3's n - 1, so a strong user keeps its parts
+    # bits rounds at the plain clamp's n - 1, so a strong user keeps its parts
     # beside a weak partner. Every other row keeps s, because a longer row
     # comes from a near-singular pair, which diverges with that row's full step.
     if sh < 0:

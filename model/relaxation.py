@@ -146,7 +146,7 @@ def pair_inverse(gram, shifts, i, j, weight, lead_error=0, scaled_clamp=False, l
         # instead of each part saturating on its own. Form (b) shifts the
         # pass-1 sum left by up to left_limit bits to win part of it back.
         if row_shift:
-            # Each row of P takes its own s, never below release 1.3's n - 1,
+            # Each row of P takes its own s, never below the plain clamp's n - 1,
             # so the strong user of a pair keeps its part beside a weak partner.
             # With the guard, only a row whose longest product fits in
             # n + ROW_FIT_BITS bits takes n - 1, and any other row keeps s.
@@ -754,7 +754,7 @@ def review_pair(sii, sjj, sij, sji, weight, scaled=False):
 # SH < 0 BRANCH: CLAMP FORMS OF RELEASE 1.4
 RELEASE_WEIGHT = (9, 3)
 RELEASE_CASES = model.REPO / "build" / "eco" / "tests" / "cases"
-# Stored Gram entries of the pairs in the review of release 1.4's change:
+# Stored Gram entries of the pairs of review rows RY-1 to RY-3:
 # label, S(0,0), S(1,1), S(0,1), S(1,0), b(0), b(1).
 REVIEW_BRANCH_PAIRS = [
     ("RY-1 full-scale user beside 1 LSB", 2, 8184, (0, 0), (0, 0), 5, 15),
@@ -1477,7 +1477,7 @@ STIMULUS_FILES = ["count.hex", "chan.hex", "samp.hex", "cfg.hex", "sym.hex"]
 PAIR_SEED = 7006
 PAIR_DRAWS = 100000
 RULE_STRONG_DB = 1.0
-# Near-singular pairs of the review of release 1.5 (RZ-1) and the two pairs
+# Near-singular pairs of review row RZ-1 and the two pairs
 # that the row guard still lets through, as REVIEW_BRANCH_PAIRS.
 GUARD_PAIRS = [
     ("RZ-1 near-singular, raw det 1136", 15, 6132, (19, 1), (4773, -157), 5, 13),

@@ -104,12 +104,58 @@ lay between 15 and 30 ps moved by a median of 0.0 ps; 1% of them lost
 lost over 5 ps, the largest 29.8 ps; whether each lies behind a trimmed
 chain or a new cell was not traced.
 
-After the trim, hold read -28.2 ps at FF and at SS. That reading keeps
-the route's parasitics on the nets that took the removed cells' loads;
-whether it or the trim's estimate of what a chain can lose is off was not
-traced. The hold repair that follows mends such endpoints with the
+After the trim, hold read -28.2 ps at FF and at SS, on 50 ``func``
+endpoints below 0 at FF. The hold repair that follows mends them with the
 rest (10.0 ps at FF and 23.5 ps at SS before the route), and they are
-among its 251 cells.
+among its 251 cells. The cause is the trim's rule, not the reading. An
+OpenROAD session on ``7_route.odb`` with its SPEF, and a second one that
+runs ``flow/eco_cells.tcl`` up to the trim and reports the worst hold
+paths, show it on ``s_chan_tdata[142]`` to ``u_chan_skid``'s
+``skid_data[142]_reg``. That path holds two delay cells with the input
+buffer between them::
+
+    before the trim, FF
+      s_chan_tdata[142] (in)                  183.8
+      hold19317/Y (HB4xp67_ASAP7_75t_R)       216.9
+      input17971/Y (BUFx4_ASAP7_75t_L)        231.9
+      hold19318/Y (HB4xp67_ASAP7_75t_R)       269.1
+      skid_data[142]_reg/D                    269.2   slack 57.6
+    after the trim, FF
+      s_chan_tdata[142] (in)                  180.6
+      input17971/Y (BUFx4_ASAP7_75t_L)        194.3
+      skid_data[142]_reg/D                    194.3   slack -28.2
+
+Each delay cell forms a chain of its own, since a buffer that is not a
+delay cell drives the second. The trim passes the removed delay down only
+to a chain that a delay cell drives, so both chains were given the path's
+57.6 ps less the 10 ps margin, and both cells went (70 ps). The hold
+time also rose by 10.9 ps with the sharper edge at ``D``. The rule stays
+in the stage as signed off, since changing it rebuilds the ECO stage and
+everything after it. It costs cells that the hold repair then adds back.
+
+The final stage also reports shift setup with ``scan_en`` free, which
+reads -3,967.4 ps on the final database. A session on ``8_final.odb``
+with its SPEF, ``constraints/shift.sdc`` and ``scan_en`` free traces it to
+the ``SE`` pins of ``u_ring.u_cross``'s ``stat_copy`` registers, which
+are clocked by ``ring_clk``. ``scan_en`` is an input of ``core_clk`` with
+4,000 ps of input delay in shift, so its path to a ``ring_clk`` register
+falls under the crossing bound of 1,000 ps::
+
+    Startpoint: scan_en (input port clocked by core_clk)
+    Endpoint: u_ring.u_cross.stat_copy[6]_reg
+    Path Group: path delay
+      4000.0 4292.5 v input external delay
+                    4908.5 v u_ring.u_cross.stat_copy[6]_reg/SE (SDFHx1_ASAP7_75t_L)
+      1000.0 1000.0   max_delay
+                    -3967.4   slack (VIOLATED)
+
+The pin is static in both modes, and sign-off's modes hold it by case
+analysis, so the path is not one that the tester exercises. Its wire
+delay (608 ps from the port to the farthest ``stat_copy`` pin) is well
+inside the shift period. The worst path that ends in ``core_clk`` has
+3,160.0 ps of slack, through 22 buffers that repair built on the
+``scan_en`` net (2,710 ps from the port to ``u_chan_mem``'s farthest
+``SE`` pin at SS).
 
 The ECO route left five ``func`` endpoints below 0 at FF (worst -3.9 ps,
 write data of ``u_gram_hi``'s macro) and setup at -30.5 ps. The final

@@ -39,7 +39,7 @@ set block [ord::get_db_block]
 
 # HOLD CELLS
 # Hold repair names its cells hold<N>. They are HB4xp67, unless a later
-# repair resized one (to BUFx2 in release 1.5). The ECO's long-wire buffers
+# repair resized one (to BUFx2, for example). The ECO's long-wire buffers
 # are hold_drive<N> (BUFx4f) and its last-resort delay cells hold_eco<N>
 # (HB2xp67). An HB cell under any other name counts as well.
 proc is_hold {inst} {

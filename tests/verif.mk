@@ -118,8 +118,8 @@ MODEL_RELAX_ARITHMETIC := model_relax_arithmetic=^FAIL[[:space:]]\(b\)[[:space:]
 MODEL_SINGULAR := model_singular_pairs=^FAIL[[:space:]]\(e\)[[:space:]]singular[[:space:]]
 
 # Goals of the model: the relaxed step must raise every channel case's
-# worst user by at least this much against ZF (release 1.3, from the model
-# study), and every pair must contract (release 1.4).
+# worst user against ZF by at least this much over the plain step, and
+# every pair must contract.
 DETECTION_GAIN_GOAL_DB := 1.0
 CONTRACTION_GOAL := 1.0
 
