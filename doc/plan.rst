@@ -7,9 +7,7 @@ without a matrix inverse, and sends Gray-coded max-log LLRs to the LDPC
 decoders. One slice serves up to 32 RBs (16 bundles of two RBs). It is
 built flat on ASAP7 at 1.0 GHz on the reduced metal stack (M1 to M7), with
 17 SRAM macros. The ports, stream formats, registers and reset behaviour
-are in ``interface.rst``. This note specifies the function, the number
-formats, the schedule, the memories, the clocks and modes, the test
-structures and the physical plan.
+are specified in *Eupen-DET interface*.
 
 The method follows *Low-complexity soft-output signal detector for massive
 MIMO with higher order QAM constellations* (sections 3 and 4): the
@@ -236,10 +234,10 @@ its 17 bits. The unit multiplies each entry of ``A`` before its row shift
 by ``R`` and carries the shift apart, and that product stays below
 ``2^31``.
 
-We chose ``w`` on channels drawn apart from the test cases (run record
-*Relaxed pair step: model study*). A larger ``w`` gave the weak user a
-little more and cost the other users more. The gain and its costs are in
-the section Measured loss and in the review table.
+``w`` is chosen on channels drawn apart from the test cases (run record
+*Relaxed pair step: model study*). A larger ``w`` gives the weak user a
+little more and costs the other users more. The gain and its costs are
+given in `Measured loss`_.
 
 Scaled clamp
 ~~~~~~~~~~~~
@@ -310,34 +308,26 @@ mostly has both rows within a few bits of ``len(m)``, so it keeps the
 scaled step. A weak user of a few LSB beside a strong correlated partner
 can still pass the limit and overshoot, because its raw determinant, with
 the coarse ``S(j,i)``, is about half the one that pass 2 sees (two listed
-pairs of the case ``singular``). Without that limit the row shift gave some near-singular pairs a full step
-on one row, and ``P G`` then had an eigenvalue far above 1 (review row
-RZ-1). ``n - 1`` is the largest of ``len_i - 11`` and ``n - 1`` for such a
-row, so the form is the per-row shift ``max(len_r - 11, n - 1)`` restricted
-to the rows that fit.
+pairs of the case ``singular``). The limit is needed because without it
+the row shift gives some near-singular pairs a full step on one row, and
+``P G`` then has an eigenvalue far above 1 (review row RZ-1). ``n - 1`` is
+the largest of ``len_i - 11`` and ``n - 1`` for such a row, so the form is
+the per-row shift ``max(len_r - 11, n - 1)`` restricted to the rows that
+fit.
 
-The per-row step is no longer a multiple of the pair's inverse, and the
+The per-row step is not a multiple of the pair's inverse, and the
 rounding of its parts can move an eigenvalue of ``P G`` above ``w``. The
 model check measures the contraction ``max|eig(I - P G)|`` of every
 pair over the users with ``S(k,k)`` of 2 or more and lists the pairs of
 the case ``singular`` that stay at 1 or more, with their cause.
 
-The form was chosen by rules stated before any figure of it was taken.
-In them, release 1.3 is the relaxed step with the plain clamp, and release
-1.4 adds the scaled clamp.
-
-- On the seed 7005 family (a weak user 40 to 70 dB below a full-scale
-  partner) the strong user's worst and mean SQNR against ZF come within
-  1 dB of release 1.3's, and every branch pair of the family contracts.
-- No committed case, selection draw set or seed 7003 family loses more
-  than 0.1 dB against release 1.4, at its worst user or its mean.
-- The erasure of a branch pair whose raw determinant is 0 or below is
-  built only if it lowers no worst user or mean by more than 0.1 dB and
-  raises the worst of the users that it erases.
-
-The figures against these rules are in the run record *Part shift for
-each row: model study*. The erasure failed its first rule and is not
-built.
+The form and its limit were chosen against rules fixed before any figure
+was taken, on the seed 7005 family (a weak user 40 to 70 dB below a
+full-scale partner), the committed cases, the selection draw and the
+seed 7003 families. The rules and the figures are in run record *Part
+shift for each row: model study*. A branch pair whose raw determinant is
+0 or below is not erased (``P = 0``), because the erasure lowers the worst
+user of a case by more than 0.1 dB.
 
 In the reciprocal unit two 6-bit registers, ``len_row_i`` and
 ``len_row_j``, take the update of ``len_max`` from the products of their
@@ -604,7 +594,7 @@ its one edge. The two ports of a register file have gates of their own.
 The request registers (``ce_q``, ``we_q``, ``re_q``) have no reset. A
 gate therefore passes an edge during a core reset only to complete a
 request made before the reset took effect. In the testbench runs such
-edges fell only on the first two edges at which the reset acts. From then
+edges fall only on the first two edges at which the reset acts. From then
 on every gate stays closed until the first request after the reset, so no
 gate passes an edge in the first cycle after a core reset. At power-up the
 request registers, and with them the gates' latches, are unknown until
@@ -662,10 +652,9 @@ the other running, as the interface note states for each port.
 Clock-domain crossings
 ----------------------
 
-The ring node runs on ``ring_clk`` (100 MHz) and the rest of the slice on
-``core_clk`` (1.0 GHz). The two clocks are asynchronous. Only the crossing
-block of the ring node (``det_ring_cross``, instance ``u_ring/u_cross``) has
-registers on both clocks, and exactly six signals pass between them. Four
+Only the crossing block of the ring node (``det_ring_cross``, instance
+``u_ring/u_cross``) has registers on both clocks, and exactly six signals
+pass between them. Four
 are toggles that go through ``det_sync2``, and two are held words that are
 taken only when a synchronized toggle says they are stable. The reset pins
 have their own synchronizers in the top level and are not part of this
@@ -847,9 +836,9 @@ Scan
 ~~~~
 
 The ring domain of ``det_ring`` holds 214 flip-flops, and the ring reset
-synchronizer in the top level adds two, so chain 16 holds 216. The core
-side of the crossing block holds 132 flip-flops in the core chains. No
-chain may end on ``push_sync/meta`` or ``req_sync/meta`` (``core_clk``) or
+synchronizer in the top level adds two, which together make chain 16. The
+core side of the crossing block holds 132 flip-flops in the core chains.
+No chain may end on ``push_sync/meta`` or ``req_sync/meta`` (``core_clk``) or
 on ``pull_sync/meta`` or ``ack_sync/meta`` (``ring_clk``).
 
 Test structures
@@ -861,18 +850,16 @@ layout swaps them for ``SDFHx1`` and stitches 16 chains on ``core_clk``
 (``scan_in[16]`` to ``scan_out[16]``), so no chain crosses a domain and no
 lockup latch is needed. Core chains are stitched by placement and by
 clock-gate group and are balanced within 5%. The ring chain holds the ring
-domain's flops, and its length is stated in ``runs/``. No chain ends on a
-synchronizer's first stage. ``SDFHx1`` has only an inverted output, so the
+domain's flops (`Scan`_). ``SDFHx1`` has only an inverted output, so the
 data inverts at each stage of a chain, and the scan shift simulation
 accounts for it.
 
 Clock gates are the kit's ``ICGx1`` cells behind the ``det_cg`` wrapper,
 with ``scan_en`` on their test enable (``test_mode`` in the SRAM and
-register-file wrappers), so every flop shifts in ``shift`` mode.
-``test_mode`` holds the chip and write enables of every SRAM low, so scan
-shift never writes a macro. The clock tree stage copies a gate whose flops
-spread (`Clock tree`_), sizes every copy for its load, and keeps each copy
-on the same clock, enable and test enable.
+register-file wrappers), so every flop shifts in ``shift`` mode. Scan
+shift never writes a macro (`Macro clock gates`_). The clock tree stage
+copies a gate whose flops spread (`Clock tree`_), sizes every copy for its
+load, and keeps each copy on the same clock, enable and test enable.
 
 Floorplan
 ---------
@@ -920,31 +907,32 @@ die. Its width is then a whole number of 0.054 um sites as well, because
 1.6 x 0.27 um is eight sites. Of the row counts near the target, the one whose
 core comes closest to 52% is taken.
 
-The architecture assumed about 6,500 um2 of cells and a core of about
-245 x 153 um. The first synthesis of the whole RTL gives twice that cell
-area, so every figure below is derived from the outline above.
+The architecture's estimate of about 6,500 um2 of cells, with a core of
+about 245 x 153 um, is half of what synthesis of the whole RTL gives, so
+every figure below is derived from the outline above.
 
-The outline was fixed at RTL freeze (commit ``f05eb0c``) from the
-synthesis in the table above. It stays at 282.960 x 176.850 um for every
-later RTL, and ``flow/floorplan.tcl`` states it as numbers. The floorplan
-stage reports the utilization that the present netlist gives on it
-(51.98% for the register-keeping synthesis of the RTL at freeze). A later
-RTL change needs a reason from a report, a review or a failing test, and
-is named with that reason in the commit that makes it.
-Synthesis that keeps every RTL register (``runs/rtl-registers.rst``)
-gives 96,389 cells, 15,672 flops and 22 um2 more, which the outline keeps.
+The outline is fixed at RTL freeze (commit ``f05eb0c``) from the
+synthesis in the table above, and ``flow/floorplan.tcl`` states it as
+numbers. The floorplan stage reports the utilization that the present
+netlist gives on it (51.98% for the register-keeping synthesis of the RTL
+at freeze). An RTL change after freeze needs a reason from a report, a
+review or a failing test, and is named with that reason in the commit that
+makes it. Synthesis that keeps every RTL register (run record *Synthesis
+that keeps every RTL register*) gives 96,389 cells, 15,672 flops and
+22 um2 more, which the outline keeps.
 
 The size is settled at 8 lanes. The lowest setting of ``LANES``, 6, would
-still leave about 86,000 cells (``runs/sizing.rst``) and cut the throughput
-by a quarter. The planned size is therefore the frozen synthesis with the
-register-keeping setting, about 96,400 cells, in place of the estimate of
-about 50,000. The die area, 50,041.5 um2, is a goal of the sign-off limits.
+still leave about 86,000 cells (run record *Sizing at the first
+synthesis*) and cut the throughput by a quarter. The planned size is
+therefore the frozen synthesis with the register-keeping setting, about
+96,400 cells, in place of the estimate of about 50,000. The die area,
+50,041.5 um2, is a goal of the sign-off limits.
 
 The scan swap adds 0.073 um2 per flop (SDFHx1 against DFFHQNx1), about
 1,140 um2 for 15,594 flops, and timing repair in global placement adds 3 to
 12% of the cell area, depending on the netlist. The 52% binds the
-synthesized netlist only. The placed design stands at 56% (27,746 um2 of
-cells and macros).
+synthesized netlist only. The placed design stands at 56%
+(`Placement and scan`_).
 
 Macros
 ~~~~~~
@@ -991,16 +979,17 @@ stand back to back 2 um apart, so a row spans 134.3 um.
 - The M5 straps alternate VDD and VSS every 3 um. Every pin channel is
   centred half way between two straps, so its rows reach a strap of each net
   1.5 um inside the channel. The west strip gives way by up to 1.5 um for
-  this (15.3 um now), and the gap in front of the north-east group is 2 to
-  5 um for the same reason (4.1 um now).
+  this (15.3 um here), and the gap in front of the north-east group is 2 to
+  5 um for the same reason (4.1 um here).
 - The sample buffer and the MF buffer draw 1.5 mW each from a small area, so
   each macro gets its own M5 straps at 1.2 um pitch.
 
-A global route of the first placement, stopped before it resolved
-overflow, showed no crowding at the pin-channel mouths. Of 5,631 overflowing
-gcells, 4,667 lay over the north-east group and 519 over the sample buffer,
-where only M6 runs east to west. So we put no soft blockages at the channel
-mouths. The full global route ends without overflow.
+The channel mouths get no soft blockages. A global route of the
+placement, stopped before it resolves overflow, puts nearly all of its
+overflow over the north-east group and the sample buffer, where only M6
+runs east to west, and none at a channel mouth (run record *Global
+placement: routability mode*). The full global route ends without
+overflow.
 
 Pins
 ~~~~
@@ -1064,8 +1053,10 @@ The M7 straps are the block's supply pins. The macros' M4 supply stripes
 connect to the M5 straps above them. The register files draw several times a
 channel macro's power density, and sign-off adds their clock power to the
 plan's figure (7.0 mW each), so their M5 straps are wide and run out to the
-halo's edge (``runs/pdn-macro-ir.rst``). The M6 and M7 straps were 0.416 um
-in the first pass, which left 3.04% of drop at the MF buffer's pins. The V6 cuts between M6 and M7 are
+halo's edge. The M6 and M7 straps are 0.544 um wide for the same reason.
+With 0.416 um straps and the macro grid's narrow M5 over the register
+files, the MF buffer's pins drop 3.04% in sign-off (run record *Grid: drop
+at the MF buffer and the VSS edges*). The V6 cuts between M6 and M7 are
 spaced at 78 nm, because the default array puts them 34 nm apart and the
 deck wants 45 nm. A track counts as taken where a minimum-width wire on it
 would break the 72 nm spacing to a wide strap, and the pdn stage stops if
@@ -1076,9 +1067,9 @@ and VSS at (30k, 30m) um inside the die, 54 VDD and 45 VSS points. The
 sign-off configuration lists them, from a file that the pdn stage writes and
 checks against the committed copy.
 
-We estimate the static drop before placement with the plan's figures at
-0.7 V: 3 mW per 256x64, 5 mW per 256x128, 1.5 mW per register file and
-50 mW of logic and clock spread evenly over the rows.
+The pdn stage estimates the static drop before placement with the plan's
+figures at 0.7 V: 3 mW per 256x64, 5 mW per 256x128, 1.5 mW per register
+file and 50 mW of logic and clock spread evenly over the rows.
 
 .. list-table::
    :header-rows: 1
@@ -1096,21 +1087,19 @@ We estimate the static drop before placement with the plan's figures at
      - 4.3 mV
      - west edge, where no VSS feed lies west of x = 30 um
 
-These figures come from the pdn stage of the second pass. With 0.416 um
-straps the same estimate gave 9.3 mV (1.33%) and 14.3 mV (2.04%). Sign-off's
-figures, with the routed design's power, are two to three times these.
-
-Both stay under the 21 mV limit. The macros' timing views carry their own
-clock power (2.7 mW per clock pin at 1 GHz). Counted on top of the plan's
-figures, it raises the drop to 22 mV at the MF buffer. This is an estimate
-on typical-only macro views, and sign-off's drop check decides.
+Both stay under the 21 mV limit. The estimate leaves out the macros' own
+clock power (2.7 mW per clock pin at 1 GHz in their timing views), which
+sign-off counts on top of the plan's figures. Sign-off's drop on the routed
+design is given in *Eupen-DET integration notes* (Figures of release 2.0).
+Every drop figure rests on typical-only macro views and is an estimate.
 
 Placement and scan
 ~~~~~~~~~~~~~~~~~~
 
 Global placement is timing-driven at a target density of the cells' share of
-the free rows plus 0.10 (0.53). The routability mode added seven minutes and
-gave the same global route, so it is off. The global placement stage ends
+the free rows plus 0.10 (0.53). The routability mode is off, because it
+adds about seven minutes and gives the same global route (run record
+*Global placement: routability mode*). The global placement stage ends
 legalized and with every supply pin connected, because the CI flow stops
 there and judges macros and supplies. The place stage then repairs slew and
 load (``repair_design``) and places in detail. Placed timing is taken at the
@@ -1120,51 +1109,51 @@ uncertainty.
 .. list-table::
    :header-rows: 1
 
-   * - placed design (96,163-cell netlist)
+   * - placed design (place stage of release 2.0)
      - value
    * - cells and macros
-     - 27,746 um2, 56% of the core
+     - 27,875 um2, 56% of the core
    * - worst setup slack
-     - -31.8 ps, within the plan's 50 ps before routing
+     - -130.8 ps
    * - total negative slack
-     - -198 ps
+     - -4.7 ns
    * - worst hold slack at the fast corner, before the tree
      - -19.5 ps
-   * - worst setup slack with global-route wires
-     - -214 ps (TNS -9.1 ns), no overflow
-   * - global placement stage, start to database
-     - 11 min
+   * - worst setup and hold slack after the tree and the repair on global
+       routes
+     - +0.2 ps and +9.1 ps, no overflow
 
-The worst paths run through the projection's pair sums
-(``u_core.u_proj.pw`` into ``g_sum[*].value_d``) and the lane accumulators
-(``u_core.u_array.prod_ctrl`` into ``g_lane[*].u_lane.acc_*``). The placer
-spreads the lanes over the whole corridor (x = 26 to 234 um) rather than
-under the Gram macros, so the pair word's broadcast to the projection sums
-spans about 170 um. Placement estimates it well enough for -32 ps, but the
-global route's wires add 180 ps. Timing repair is not part of the place
-stage, and that broadcast is the first path for it.
+The figures are the runs table's rows ``r2-place-2`` and ``r2-grt-1``
+(run record *Clock tree of release 2.0: top nets at strap crossings*).
+Timing repair is not part of the place stage. Setup is repaired after the
+tree on the global routes (`Balancing and routing`_).
 
-Regions that held the lanes between the channel rows and the projection
-east of them did not shorten it (``runs/place-regions.rst``). The lanes,
-the projection and the diagonal pass share 200 to 470 nets between each
-pair, and together hold about 10,600 um2 of cells, so at the placement
-density they span about 220 um of the corridor whether fenced or not. The
-fenced global placement diverged (GPL-0307) at 21% more wire length.
+The lanes, the projection and the diagonal pass share 200 to 470 nets
+between each pair and together hold about 10,600 um2 of cells, so at the
+placement density they span about 220 um of the corridor. In the
+placement that run record *Global placement: routability mode* measures,
+the lanes spread over most of the corridor rather than under the Gram
+macros, the pair word's broadcast from ``u_core.u_proj.pw`` to the
+projection sums spans about 170 um, and the global route's wires add about
+180 ps to that path. No placement regions are used. Regions that hold the lanes between the
+channel rows and the projection east of them do not shorten the
+broadcast, and the fenced global placement diverges (GPL-0307) at 21%
+more wire length (run record *Placement: lane and projection regions*).
 
 The place stage gives every data port a buffer at its pin (279 inputs and
-84 outputs). ``test_mode`` reaches 74 clock-gate and macro test pins, and
-in the first pass it had no buffer, which left 2.3 ns of slew. It now gets
-a buffer at its pin and a tree from ``repair_design`` with its case
-analysis lifted, as ``scan_en`` does ahead of the clock tree.
+84 outputs). ``test_mode`` reaches 104 pins of the synthesized netlist, 70
+of them clock-gate test enables. It gets a buffer at its pin and a tree
+from ``repair_design`` with its case analysis lifted, as ``scan_en`` does
+ahead of the clock tree.
 
-Scan flops replace every DFFHQNx1 before placement (SDFHx1, same function,
-only QN). After global placement the flops are ordered per clock domain,
-clock-gate group by clock-gate group in the order of the groups' centres
+Scan flops (SDFHx1) replace every DFFHQNx1 before placement. After global
+placement the flops are ordered per clock domain, clock-gate group by
+clock-gate group in the order of the groups' centres
 along a Hilbert curve, and each group's flops along the curve. The gate
 group (290 of them) stands in for the clock leaf until the tree is built.
 The 16 ``core_clk`` chains are equal shares of that order, and the ring
 domain's flops form chain 16. A flop whose data comes from the other clock
-domain or from a reset pin is a synchronizer's first stage (six in this
+domain or from a reset pin is a synchronizer's first stage (six in the
 netlist) and never ends a chain.
 
 .. list-table::
@@ -1175,13 +1164,13 @@ netlist) and never ends a chain.
      - flops each
    * - 0 to 15
      - ``core_clk``
-     - 961 or 962 (within 0.1%)
+     - 967 or 968 (within 0.1%)
    * - 16
      - ``ring_clk``
      - 216
 
-Every stage of a chain inverts. The order, length and parity of each chain
-are written beside the placed database for the scan shift simulation.
+The order, length and parity of each chain are written beside the placed
+database for the scan shift simulation.
 
 Clock tree
 ~~~~~~~~~~
@@ -1189,9 +1178,7 @@ Clock tree
 ``core_clk`` enters on M7 at the north-west corner, and every sink is at
 most 460 um of Manhattan distance away from it. The tree is laid out by
 script, so that every sink sees the same number of cells and wires of
-about the same length. Release 1.2 replaced the tree of release 1.1, whose
-160 nm top the kit's extraction reads at the minimum wire's resistance
-(``runs/cts-estimate.rst``):
+about the same length:
 
 .. list-table::
    :header-rows: 1
@@ -1258,7 +1245,7 @@ has 0.217 and 0.246, and at 160 nm 0.075 and 0.089. The 96 nm rule takes
 three tracks of 64 nm, and 160 nm would take five for another fifth less
 capacitance. Two parallel minimum-width wires of one net would halve the
 resistance, but each carries a wire's capacitance and the router lays a
-net as one wire; they were not tried.
+net as one wire, so the tree does not use them. They have not been tried.
 
 A clock gate drives its own flops, with no buffer behind it. A gate whose
 flops spread over more than 24 flops or 28 um (width plus height of their
@@ -1281,8 +1268,8 @@ Budget
 ^^^^^^
 
 ``scripts/clock_budget.py`` derives the budget from the kit's SLVT SS
-Liberty and its extraction rules; its output follows. Every wire has the
-extraction rules' resistance, 11.88 ohm/um on M6 and 12.51 ohm/um on M7,
+Liberty and its extraction rules, and its figures follow. Every wire has
+the extraction rules' resistance, 11.88 ohm/um on M6 and 12.51 ohm/um on M7,
 and 83 ohm for the via stack from M1 to M7 at each pin. A cell's delay is
 the Liberty table's at the load of its wire and pins, a wire's the Elmore
 delay along the path to its farthest load, and the SDC's 5% late derate
@@ -1353,17 +1340,18 @@ each add their own cells. With 96 nm spacing the levels come to:
    * - leaf drivers
      - ICGx5, ICGx8DC, BUFx16f
      - 24 flops and their wire, 20 fF
-     - 36.2 ps measured in release 1.1
+     - 36.5 ps measured
      - 37 ps
    * - leaf wires
      -
      - flop pins, 0.5 fF each
-     - 1.5 ps measured in release 1.1
+     - 2.3 ps measured
      - 3 ps
    * - total on the tree stage
      -
      -
-     - 316 ps with the budgets of the last three levels (308 ps as measured)
+     - 316 ps with the budgets of the last three levels (latest sink
+       295.3 ps as measured)
      - 320 ps
    * - detailed routing
      -
@@ -1378,13 +1366,16 @@ each add their own cells. With 96 nm spacing the levels come to:
 
 A level's figure runs from its input net to its output, as the tree stage
 measures it: the latest output arrival of the level's cells less that of
-the level before. Release 1.1's branch level, 39.7 ps, held its taps' nets
-of up to 130 um; with a tap for each four branch buffers the branch cell
-is given 35 ps. The cells were chosen on trials of the tree stage on global
-routes (``runs/cts-spine-h.rst``): a BUFx12f at the pin and at H level 2, and
-a BUFx16f at the root and at H level 1, gave the latest sink 10 ps earlier
-than BUFx24 throughout; the taps were 2 ps faster as BUFx24 than as
-BUFx16f.
+the level before. The measured figures are the tree stage's on global
+routes (run record *Clock tree of release 2.0: top nets at strap
+crossings*). A tap serves about four branch buffers, so a branch net
+stays short and the branch cell alone is given 35 ps.
+
+The cells are chosen on trials of the tree stage on global routes (run
+record *Clock tree of release 1.2: spine and H on minimum-width, spaced
+wires*). A BUFx12f at the pin and at H level 2, with a BUFx16f at the
+root and at H level 1, gives the latest sink 10 ps earlier than BUFx24
+throughout, and the taps are 2 ps faster as BUFx24 than as BUFx16f.
 
 The skew budget of 80 ps is split into 45 ps for the balanced tree on
 global routes and 35 ps for what detailed routing adds; the tree stage's
@@ -1423,9 +1414,10 @@ because balancing can only delay.
 ``ring_clk`` runs at 10 ns in both modes, so its tree only has to meet
 slew. A BUFx16f beside its pin drives a branch level of BUFx16f, each
 with at most eight of the ring's clock gates and leaf buffers within
-50 um, which are grouped and sized as on ``core_clk``. One driver for all
-of them gave 121 ps of clock slew at TT on the ring's gates. Insertion delay
-and skew are taken over every ``core_clk`` sink, flops and macro clock
+50 um, which are grouped and sized as on ``core_clk``. A single driver for
+all of them leaves 121 ps of clock slew at TT on the ring's gates (run
+record *Clock tree on the 0.544 um grid: top nets and M6/M7 capacity*).
+Insertion delay and skew are taken over every ``core_clk`` sink, flops and macro clock
 pins, at SS and FF, with the SDC's derates, by ``scripts/clock_report.tcl``.
 
 After the tree the SDC is read again with propagated clocks, so that the
@@ -1447,10 +1439,9 @@ Routing
 
 Signals route on M2 to M7, and the top of the clock tree on M6 and M7.
 Global routing takes the kit's 25% off M2 to M5 and nothing off M6 and M7,
-where the top's spacing rule takes three tracks beside the 0.544 um straps;
-19% of M6 and 2% of M7 are in use. Release 1.1's 160 nm rule took four, and
-the router dropped it from a quadrant net's route (GRT-0273). Global
-routing must end without overflow and with every top net carrying its rule
+where the top's spacing rule takes three tracks beside the 0.544 um
+straps. The global route uses 18% of M6 and 2% of M7. Global routing must
+end without overflow and with every top net carrying its rule
 in the database, or the stage stops before detailed routing; the tree and
 ECO stages check the rule too. Slew, load, setup and hold are repaired once
 more on the global routes, and the repaired database is kept (``7_grt``)
@@ -1472,14 +1463,15 @@ either mode or has slew or load misses, the stage runs ``repair_design``,
 hold repair with the same 10 ps of margin in both modes, and a delay cell
 at any endpoint that hold repair leaves, with the existing cells locked.
 The margin is that of the tree and global route stages, whose repair
-leaves most endpoints between 10 and 15 ps after the route; a wider one
-gives each of them one more delay cell. It covers the wires of the changed
-nets, which the stage can only estimate: with 5 ps, the worst endpoint
-came out at -3.6 ps at FF after the route. Every signal net then loses its wires and is routed again from
-its global route (``flow/eco_route.tcl``), so that the top nets are laid
-under their rule again. A route that stops on a pin without an access
-point (DRT-1231, ``runs/eco-route.rst``) takes that net's wires off as well
-and runs again, up to three times, and the stage fails on any router
+leaves most endpoints between 10 and 15 ps after the route, and a wider
+one gives each of them one more delay cell (run record *Release 2.0*). It
+covers the wires of the changed nets, which the stage can only estimate.
+With 5 ps the worst endpoint comes out at -3.6 ps at FF after the route
+(run record *ECO with new cells on the routed database*). Every signal
+net then loses its wires and is routed again from its global route
+(``flow/eco_route.tcl``), so that the top nets are laid under their rule
+again. A route that stops on a pin without an access point (DRT-1231)
+takes that net's wires off as well and runs again, up to three times, and the stage fails on any router
 marker or open net. Where nothing misses, the routed database goes on
 unchanged.
 
@@ -1503,6 +1495,7 @@ the cells' wires, and the stage applies the list with odb and fails if any
 net loses its wires. It then fills every row with FILLER cells of all
 three flavours, and writes the database and the DEF before it extracts
 again for the reports.
+
 KLayout streams the GDS with the reduced stack's layer map, every cell an
 instance, pins on datatype 251 and their labels on datatype 2. The fake
 macros have no layout in the kit and stay empty cells. A script fails on any
@@ -1518,8 +1511,9 @@ row and no cell inside), pin sides (``core_clk`` within 5 um of
 the north-west corner), macro orientation and the 10 um pin channels, the
 17 chains traced in the database against the written order (core chains
 within 5%), and routing layers (nothing above M7, M7 as the top routing
-layer in the database and the flow). Run with a fault put into each item of
-a loaded copy, it fails all six.
+layer in the database and the flow). The check fails on each of the six
+items when a fault is put into that item of a loaded copy (run record
+*Floorplan and scan check on a faulty copy*).
 
 Measured loss
 -------------
@@ -1532,18 +1526,17 @@ three-sweep projection of the section Function with the same ``w``. The
 first comparison gives the whole loss and the second the loss of the
 number formats alone. SQNR is the power of the ZF estimate over the power
 of the difference, per user over all subcarrier-symbols of a case. The
-cases draw a Rayleigh channel for 32 ports and 8 users, and their noise is
-set for a post-ZF SNR that suits the users' modulations.
+channel cases draw a Rayleigh channel for 32 ports and 8 users, and their
+noise is set for a post-ZF SNR that suits the users' modulations.
 
-The table gives the worst user of each case. The columns of release 1.2
-are the plain step (``w = 1``). ``make model-check`` prints their SQNR
-against ZF for the channel cases (the lines at ``w = 1``), and their SQNR
-against the plain projection and their symbol errors were measured on the
-model of release 1.2. The columns of releases 1.3 and 1.4 are what ``make
-model-check`` prints for the tree. No pair of these cases enters the
-branch of the scaled clamp, so their outputs and figures are the same bit
-for bit from release 1.3 on. Users 1, 4 and 5 of the case absent have no
-channel and are left out of its figures.
+``make model-check`` prints these figures for every user of every case.
+The table gives the worst user of each channel case and the symbol errors
+over all its users. Users 1, 4 and 5 of the case absent have no channel
+and are left out of its figures. No pair of the channel cases enters the
+branch of the scaled clamp. The cases fullscale, smalldet, branch and
+singular are not channels. They force rails into ``H`` and ``y``, give
+users a channel of a few LSBs or put pairs into that branch, so only their
+bits and their pair steps are checked.
 
 .. list-table::
    :header-rows: 1
@@ -1551,160 +1544,123 @@ channel and are left out of its figures.
    * - case
      - subcarrier-symbols
      - post-ZF SNR (dB)
-     - SQNR against ZF, release 1.2 (dB)
-     - SQNR against projection, release 1.2 (dB)
-     - symbol errors, fixed-point and ZF, release 1.2
-     - SQNR against ZF, release 1.3 (dB)
-     - symbol errors, release 1.3
-     - SQNR against ZF, release 1.4 (dB)
-     - symbol errors, release 1.4
+     - SQNR against ZF (dB)
+     - SQNR against projection (dB)
+     - symbol errors, fixed-point and ZF
    * - workload
      - 432
      - 20.3 to 27.0
-     - 21.6
-     - 48.1
-     - 75 and 37
      - 23.3
-     - 43
-     - 23.3
-     - 43
+     - 46.1
+     - 43 and 37
    * - short
      - 192
      - 14.8 to 18.3
-     - 23.1
-     - 46.8
-     - 11 and 6
      - 29.0
-     - 6
-     - 29.0
-     - 6
+     - 46.2
+     - 6 and 6
    * - modall
      - 96
      - 9.5 to 14.3
-     - 23.2
-     - 48.7
-     - 50 and 18
      - 27.7
-     - 25
-     - 27.7
-     - 25
+     - 47.9
+     - 25 and 18
    * - cfgchange
      - 96
      - 12.3 to 17.6
-     - 21.1
-     - 47.4
-     - 58 and 57
      - 28.5
-     - 56
-     - 28.5
-     - 56
+     - 46.9
+     - 56 and 57
    * - strong
      - 48
      - 20.5 to 32.9
-     - 19.6
-     - 41.2
-     - 30 and 5
      - 22.8
-     - 13
-     - 22.8
-     - 13
+     - 38.1
+     - 13 and 5
    * - weak
      - 48
      - 26.4 to 47.7
-     - 5.6 (user 5)
-     - 28.5 (user 5)
-     - 46 and 1
      - 11.1 (user 5)
-     - 45
-     - 11.1 (user 5)
-     - 45
+     - 27.8 (user 5)
+     - 45 and 1
    * - wide
      - 384
      - 18.7 to 26.4
-     - 19.7
-     - 43.2
-     - 106 and 58
      - 23.5
-     - 74
-     - 23.5
-     - 74
+     - 39.4
+     - 74 and 58
    * - realign
      - 192
      - 6.4 to 10.0
-     - 23.1
-     - 47.2
-     - 27 and 24
      - 28.2
-     - 25
-     - 28.2
-     - 25
+     - 45.9
+     - 25 and 24
    * - absent
      - 48
      - 21.3 to 26.3
-     - 21.6
-     - 45.3
-     - 6 and 1
      - 39.9
-     - 1
-     - 39.9
-     - 1
-   * - fullscale
-     - 48
-     -
-     - 17.7
-     - 35.1
-     -
-     - 22.9
-     -
-     - 22.9
-     -
+     - 44.7
+     - 1 and 1
+   * - steady
+     - 720
+     - 9.1 to 10.6
+     - 27.7
+     - 48.2
+     - 24 and 25
+   * - bind
+     - 24
+     - 26.0 to 28.5
+     - 30.2
+     - 49.4
+     - 11 and 6
+   * - late_sets
+     - 144
+     - 25.0 to 28.2
+     - 26.9
+     - 48.2
+     - 37 and 16
 
-What the figures of the plain step show:
+What the figures show:
 
 - The number formats cost little. Outside the weak case every user keeps
-  an SQNR against the projection at least 19 dB above its post-ZF SNR, so
-  the fixed-point loss is below 0.1 dB.
+  an SQNR against the projection at least 16.9 dB above its post-ZF SNR,
+  so the fixed-point loss is below 0.1 dB.
 - The three sweeps cost most of the loss. For every user but user 5 of
-  the weak case the projection in double precision is itself only 19.5 to
-  36.1 dB from ZF, and the fixed-point result follows it to within 0.4 dB.
-  For 64-QAM and 256-QAM this about doubles the symbol errors (users 4 to
-  7 of the workload make 75 errors where ZF makes 37).
+  the weak case the projection in double precision is itself only 22.3 to
+  58.1 dB from ZF, and where it is below 40 dB the fixed-point result
+  follows it to within 0.8 dB. Users 4 to 7 of the workload (64-QAM and
+  256-QAM) make 43 symbol errors where ZF makes 37.
 - User 5 of the weak case, 20 dB below the others in 256-QAM, reaches only
-  5.6 dB against ZF, and the projection in double precision gives 5.3 dB.
-  Its first estimate carries the strong users' interference, scaled up by
-  the 20 dB, and three sweeps do not remove it. The Q3.12 rounding of the
-  strong users reaches it the same way, which limits its SQNR against the
-  projection to 28.5 dB, a loss of 2.5 dB at its post-ZF SNR of 26.4 dB.
-- The full-scale case forces rails into ``H`` and ``y`` independently, so
-  it is not a channel and only its bits matter.
+  11.1 dB against ZF, and the projection in double precision gives
+  10.8 dB. Its first estimate carries the strong users' interference,
+  scaled up by the 20 dB, and three sweeps do not remove it. The Q3.12
+  rounding of the strong users reaches it the same way, which limits its
+  SQNR against the projection to 27.8 dB, a loss of 2.4 dB at its post-ZF
+  SNR of 26.4 dB. The pair orders that we modelled reach at most 25.9 dB
+  in double precision after three sweeps (run record *Relaxed pair step:
+  model study*).
+- Users 0, 1 and 3 of the strong case and user 0 of the wide case come
+  out 38.1 to 39.9 dB from the projection, just under the check's 40 dB.
+  The cause is the 14-bit rail of the pass-1 step ``di``, which the relaxed
+  step reaches more often than the plain step.
+
+The relaxed step gains on every channel case. ``make model-check`` also
+runs each channel case with the plain step (``w = 1``) and prints the
+worst user at both weights. The worst user gains 1.6 to 18.2 dB against
+ZF, and user 5 of the weak case 5.5 dB. The check prints the smallest
+gain as ``FIGURE detection_gain_db`` and fails below its goal of 1 dB.
+With one to three users scheduled, each in a pair of its own, the relaxed
+step is worse than the plain step, because a user alone in its pair is
+solved exactly by the plain step (review finding RX-2).
 
 The check fails when the double-precision ZF differs from numpy's solver
-by more than 1e-9 of the largest estimate, when any user of a case other
-than fullscale has an SQNR against the projection below 40 dB, when a user
+by more than 1e-9 of the largest estimate, when any user of a channel
+case has an SQNR against the projection below 40 dB, when a user
 without channel has an estimate other than 0, when user 5 of the weak case
 has an SQNR against ZF below 30 dB, when a Gram diagonal of operands at
 -2048 is not positive, when a pair has a contraction of 1 or more, or when
 a committed case file differs from the generator's output. ``make
 model-check`` reports a failure that a row of ``signoff/pending`` names as
 a listed miss. The listed misses are user 5 of the weak case on both of
-its limits, the four users of the strong and wide cases below, and six
+its limits, the four users of the strong and wide cases above, and six
 pairs of the case ``singular`` (`Part shift for each row`_).
-
-The relaxed step gains on every case:
-
-- The worst user of each channel case gains 1.6 to 18.2 dB against ZF, and
-  the workload's symbol errors fall from 75 to 43 (ZF makes 37). ``make
-  model-check`` prints the smallest of these gains as
-  ``FIGURE detection_gain_db`` and fails below its goal of 1 dB.
-- User 5 of the weak case rises from 5.6 to 11.1 dB, still far from 30 dB.
-  The pair orders that we modelled reach at most 25.9 dB in double
-  precision after three sweeps (run record *Relaxed pair step: model
-  study*).
-- The number formats cost a little more. Users 0, 1 and 3 of the strong
-  case and user 0 of the wide case come out 38.1 to 39.9 dB from the
-  relaxed projection, just under the check's 40 dB. The cause is the
-  14-bit rail of the pass-1 step ``di``, which the relaxed step reaches
-  more often.
-- With one to three users scheduled, each in a pair of its own, the
-  relaxed step is worse than the plain step, because a user alone in its
-  pair is solved exactly by the plain step (review finding RX-2).

@@ -137,6 +137,78 @@ left for routing; the spine's nets carried more capacitance than the rule
 allows for (26.7 fF extracted against 19.3 fF estimated on the first spine
 net), from wires crossing above and below.
 
+Detection loss of the plain step
+--------------------------------
+
+Release 1.2 runs the plain pair step (``w = 1``). The model check on its
+model gave these figures for the worst user of each case, with the symbol
+errors over all users. Users 1, 4 and 5 of the case absent have no channel
+and are left out, and the full-scale case is not a channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - SQNR against ZF (dB)
+     - SQNR against projection (dB)
+     - symbol errors, fixed-point and ZF
+   * - workload
+     - 21.6
+     - 48.1
+     - 75 and 37
+   * - short
+     - 23.1
+     - 46.8
+     - 11 and 6
+   * - modall
+     - 23.2
+     - 48.7
+     - 50 and 18
+   * - cfgchange
+     - 21.1
+     - 47.4
+     - 58 and 57
+   * - strong
+     - 19.6
+     - 41.2
+     - 30 and 5
+   * - weak
+     - 5.6 (user 5)
+     - 28.5 (user 5)
+     - 46 and 1
+   * - wide
+     - 19.7
+     - 43.2
+     - 106 and 58
+   * - realign
+     - 23.1
+     - 47.2
+     - 27 and 24
+   * - absent
+     - 21.6
+     - 45.3
+     - 6 and 1
+   * - fullscale
+     - 17.7
+     - 35.1
+     -
+
+The model check of later commits still prints the first column for the
+channel cases, in its lines at ``w = 1``. The other two columns were measured on this release's
+model only.
+
+- The number formats cost little. Outside the weak case every user kept an
+  SQNR against the projection at least 19 dB above its post-ZF SNR, so the
+  fixed-point loss was below 0.1 dB.
+- The three sweeps cost most of the loss. For every user but user 5 of the
+  weak case the projection in double precision was itself only 19.5 to
+  36.1 dB from ZF, and the fixed-point result followed it to within
+  0.4 dB. For 64-QAM and 256-QAM this about doubled the symbol errors
+  (users 4 to 7 of the workload made 75 errors where ZF made 37).
+- User 5 of the weak case reached only 5.6 dB against ZF, and the
+  projection in double precision gave 5.3 dB. Its SQNR against the
+  projection, 28.5 dB, was a loss of 2.5 dB at its post-ZF SNR of 26.4 dB.
+
 What was not run or checked
 ---------------------------
 

@@ -70,6 +70,12 @@ Open:
   database, since two scan-enable nets lose their pin access when the
   router computes it again. One more such net in a rebuild would stop
   the stage.
+- The ECO stage's trim passes the delay it removes down only to a chain of
+  delay cells that another delay cell drives. Where a buffer separates two
+  chains on one path, each is given the whole path's slack, and on release
+  2.0's route 50 endpoints fell below 0 after the trim (worst -28.2 ps).
+  The hold repair that follows adds cells there again
+  (`runs/release-2.0.rst`).
 - After a core reset, a channel stream that starts one to three slots
   behind the sample stream cannot be told from one that leads by three to
   one slots with a 2-bit slot number, and one that leads by four slots or
