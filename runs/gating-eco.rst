@@ -43,8 +43,8 @@ All its cells carry the same paths, so the stage takes the worst hold
 slack through the chain at FF, in func and in shift with ``scan_en``
 free, after the gates are in, less the delay already taken out of the
 chains above it, and removes cells from the chain's end while the rest
-keeps the 10 ps margin. The margin is derived in the plan (Macro clock
-gates). The stage then repairs hold in both modes at the same margin::
+keeps the 10 ps margin. The margin is derived in the plan (section
+Routing). The stage then repairs hold in both modes at the same margin::
 
     12_gating: 2698 of 6436 delay cells in 5799 chains are taken out at a hold margin of 10.0 ps
     [INFO RSZ-0046] Found 411 endpoints with hold violations.
