@@ -131,9 +131,10 @@ Runs
      - DR-2, DR-4
      - pass
    * - ``fullscale``
-     - fullscale
-     - Samples and estimates at -2048 and +2047.
-     - DR-5
+     - fullscale, smalldet, branch, singular
+     - Samples and estimates at -2048 and +2047, then the three cases of
+       section Arithmetic corner cases, each behind a core reset.
+     - DR-5, pair step
      - pass
    * - ``strong_weak``
      - strong, weak
@@ -237,24 +238,28 @@ Runs
      - slot rules after a core reset
      - pass
 
-Every run passes on the RTL in Verilator. The twelve runs simulate
-about 654 us together and take 11 to 17 s of processor time in
-sign-off's build, depending on the load of the machine. Of this,
+Every run passes in Verilator on the RTL of release 2.0, in sign-off's
+full and release runs. The twelve runs simulate 654 us together and take
+11 to 17 s of processor time in sign-off's build, depending on the load
+of the machine (14.3 s and 11.5 s in those two runs). Of this,
 ``steady_reset`` takes 44 us (about 0.8 s), ``reset_bind`` 19 us (0.3 to
 0.5 s), each part of ``double_drop`` 88 to 97 us (1.4 to 2.6 s),
 ``older_pair`` 26 us (0.3 to 1.1 s) and ``small_leads`` 55 us (1.1 to
-1.8 s). In an earlier Icarus run, ``ring``, ``ring_reset``,
-``cfgchange``, ``fullscale``, ``strong_weak`` and ``reset_cfg`` passed,
-``backpressure`` and ``modall`` failed (see below), and ``workload``,
-``core_reset``, ``realign`` and ``wide`` had not finished after 15
-minutes, with no error up to then. ``older_pair`` and ``small_leads``
-pass in Icarus on their own, at the same cycles as in Verilator, in 10 and
-22 minutes. ``steady_reset``, ``reset_bind`` and ``double_drop`` have not
-been run in Icarus.
+1.8 s). In both sign-off runs the bench covers 99.9% of lines (1,393 of
+1,395) and 98.9% of branches (637 of 644), and it catches 30 of 30 drawn
+mutants and 20 of 20 in control logic.
 
-The new tests fail on the RTL of commit e613e8d, from before the slot
-rules after a core reset, the binding wait and the abandoned Gram work
-were mended:
+In Icarus, ``older_pair`` and ``small_leads`` pass on their own, at the
+same cycles as in Verilator, in 10 and 22 minutes. The other runs have
+not been run in Icarus on this RTL.
+
+Runs on faulty RTL
+------------------
+
+``steady_reset``, ``reset_bind`` and ``double_drop`` fail on the RTL of
+commit e613e8d, which lacks the mends of the slot rules after a core
+reset, the binding wait and the abandoned Gram work (run record *Slot
+rules, binding and Gram credit: RTL mends*):
 
 - ``steady_reset``: the third symbol of slot 1 after the first reset is
   detected (with set 5, whose slot number is also 1) where it must be
@@ -267,16 +272,19 @@ were mended:
 
 The clean restart at the end of ``steady_reset`` fails on the RTL of
 commit 6ab4001, which never discards a set before the first take, so the
-LLR stream stops at beat 0 of 576. On the current RTL, the position checks
-of ``steady_reset`` fail when set 3 is held back as well, and the drop
-count of ``double_drop`` fails when set C is left out of the channel
-stream (0x0100 against 0x0200).
+LLR stream stops at beat 0 of 576. On the RTL of release 2.0, the position
+checks of ``steady_reset`` fail when set 3 is held back as well, and the
+drop count of ``double_drop`` fails when set C is left out of the channel
+stream (0x0100 against 0x0200). In ``double_drop``, B's Gram work is still
+running when B is discarded for delays up to 1,300 cycles. From 1,400
+cycles it has finished, and from 1,600 cycles the Gram work of C is under
+way when D is stored.
 
-``older_pair`` fails on a copy of the current RTL in which the register
-that names the older pair is set only when a set is stored while the
-other pair holds no stored set, as in commits e613e8d and 6ab4001. Set 7
-is then stored in pair A beside set 6 in pair B, and the register still
-names pair A:
+``older_pair`` fails on a copy of the RTL in which the register that names
+the older pair is set only when a set is stored while the other pair
+holds no stored set, as in commits e613e8d and 6ab4001. Set 7 is then
+stored in pair A beside set 6 in pair B, and the register still names
+pair A:
 
 - With one symbol of slot 5, set 7 is examined first and drops the
   symbols of slot 6. LLR beat 0 carries slot 3 where slot 2 is expected
@@ -290,7 +298,7 @@ It also fails on the RTL of both commits, on e613e8d as above and on
 6ab4001 with the LLR stream stopped at beat 0 of 1,152.
 
 ``small_leads`` passes on the RTL of both commits, since leads of 0 and 1
-never met the faults mended there. Its checks fail on two broken copies
+never meet the faults mended there. Its checks fail on two broken copies
 of the ingress. One drops a symbol when no set is stored, which fails
 at LLR beat 0 of the clean start. The other discards a set whose
 ``(t - slot) mod 4`` is 3 before the first take, so set 8 is discarded
@@ -298,19 +306,121 @@ after the second reset and the sample stream stops at the first symbol of
 slot 7. Its position checks fail when the reset is moved half a symbol
 later, into the next slot, and each set is offered a slot earlier.
 
-On the current RTL, B's Gram work is still running when B is discarded
-for delays up to 1,300 cycles. From 1,400 cycles it has finished, and from
-1,600 cycles the Gram work of C is under way when D is stored.
-
-Each check was seen to fail once. We wrapped the RTL in a fault layer at
-the ports, outside the repository, and broke one thing at a time: a
-changed LLR bit, a lost beat, a missing or stray restart bit, ``tready``
-high in reset or late after it, data moving or ``tvalid`` falling while
-stalled, ``ring_out_valid`` in reset, a wrong register byte, a stream that
-stops, an extra beat and a silent ring. A missing or short case file, a
+Every check of the bench fails on a bad input. A fault layer at the ports,
+outside the repository, breaks one thing at a time, and each of these
+gives ``BENCH FAIL`` with the expected message: a changed LLR bit, a lost
+beat, a missing or stray restart bit, ``tready`` high in reset or late
+after it, data moving or ``tvalid`` falling while stalled,
+``ring_out_valid`` in reset, a wrong register byte, a stream that stops,
+an extra beat and a silent ring. So do a missing or short case file, a
 changed line of ``llr.hex`` and a changed configuration word in
-``cfg.hex`` fail as well. Each gave ``BENCH FAIL`` with the expected
-message.
+``cfg.hex``.
+
+Arithmetic corner cases
+-----------------------
+
+The ``fullscale`` run plays the case ``fullscale`` and then ``smalldet``,
+``branch`` and ``singular``, each behind a core reset. The bench checks
+every LLR beat bit for bit, so the pair words of these cases are checked
+through their LLRs.
+
+- ``smalldet`` (review rows RX-4 and RX-5) has a pair with ``det0 = 4``,
+  one whose ``Pjj`` reaches the 12-bit rail only through the relaxation
+  (1820 at ``w = 1``, 2047 at 9/8), one with a clamped determinant on a
+  channel of full rank, and steps at the 14-bit rail of ``di``. Three of
+  its pairs lie in the branch of a free ``sh`` below 0 (-5, -6 and -10).
+- ``branch`` (RY-3, RY-5 and RY-7) has seven pairs in that branch: a pair
+  alone with a correlation of 0.999, correlated pairs at full level (0.99
+  to 0.999), a user 30 dB below a partner at correlations of 0.3 to 0.95,
+  a pair 20 dB down, and an absent partner. Their free ``sh`` runs from -1
+  to -3, with both signs of ``d``.
+- ``singular`` (RY-1, RY-2, RZ-1 and RZ-3) holds the review's typed-in
+  pairs, each rebuilt from integer channels whose Gram gives its entries:
+  RY-1's full-scale user beside a 1 LSB estimate and 16-QAM user beside
+  ``D = 160``, RY-2's correlated pairs at a free ``sh`` of -4 and -3 and
+  its pair with a raw determinant below 0, RY-3's pair, drawn correlated
+  pairs at -4, -5 and -6, RZ-1's two near-singular pairs and the two pairs
+  that the row guard lets through. Bundle 6 holds the guard's boundary,
+  with rows at exactly ``n + 7``, ``n + 6`` and ``n + 5`` beside a
+  full-scale pair. RY-1's pair
+  word (``Pjj = 9``, where one ``s`` for both rows gives 0) and the row of
+  each finished product (RZ-3) are checked through its LLRs.
+
+``make model-check`` prints ``FIGURE contraction``, the largest
+``max|eig(I - P G 2^-(sh+16))|`` of the pairs of every case, taken over
+the users whose ``S(k,k)`` is 2 or more (RY-4). It fails on any pair at 1
+or more and when the figure is not below 1. Six pairs of ``singular`` are
+listed with their cause (``signoff/pending``, row
+``model_singular_pairs``) and left out of the figure, and ``FIGURE
+contraction_all`` covers every pair. The check passes with ``FIGURE
+contraction 0.9990``, from the pair of ``smalldet`` whose determinant is
+clamped, and ``FIGURE contraction_all 1.3038``. It fails with each
+perturbation of the pair step (``MODEL_CHECK_FLAGS=--break=STAGE``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``--break``
+     - perturbation
+     - failure
+   * - ``clamp``
+     - both rows of a pair in the branch round at ``n - 1``
+     - ``FIGURE contraction`` 96.8606, seven pairs of ``smalldet`` and
+       ``branch`` at 1.0003 to 1.0923, three case files differ
+   * - ``rows``
+     - the scaled clamp's ``s`` for both rows
+     - ``FIGURE contraction`` 1.0000, the files of ``branch`` and
+       ``singular`` differ
+   * - ``guard``
+     - the part shift for each row without its guard
+     - ``FIGURE contraction`` 1.9053, the files of ``smalldet`` and
+       ``singular`` differ
+
+Macro clock gates
+-----------------
+
+Each of the 19 macro clock pins has its own ``det_cg`` in its memory
+wrapper, enabled by the macro's ``macro_ce``, ``macro_we`` or
+``macro_re``, with ``test_mode`` on its test enable. A gate that never
+opens stops its macro and fails the bench. The bench cannot see a gate
+enabled by ``ce_q``, ``we_q`` or ``re_q`` in place of the masked enable,
+which gives the same clock in every mode because ``test_mode`` is on the
+test enable. Nor can it see a test enable tied low, a macro on the free
+clock or one gate on both ports of a register file, which change the
+clock only in cycles where the macro's enables are low.
+
+``make gate-check`` (``scripts/check_macro_gates.py``) therefore
+elaborates each memory wrapper and checks that every macro clock pin is
+driven by exactly one ``det_cg`` whose enable is the macro's own enable
+net, whose test enable is ``test_mode`` and whose output drives only that
+pin. It runs in ``make signoff`` and passes on the RTL (``macro gate
+check: 6 of 6 macro clock pins gated as planned``, over the four
+wrappers). It fails on copies of the RTL with one fault each, and names
+the faulty pin alone (5 of 6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - message
+   * - the 256x64 macro on the wrapper's clock
+     - ``driven by the wrapper port clk, not by a det_cg``
+   * - the 256x128 macro's gate enabled by ``ce_q``
+     - ``en is ce_q, not macro_ce``
+   * - the read clock gate of the 32x46 register file with its test enable
+       tied low
+     - ``scan_en is 1'b0, not test_mode``
+
+The own mutants of the pair step and the macro gates
+(``eco/clamp_mutants.toml``, ``eco/row_mutants.toml`` and
+``eco/gating_mutants.toml``) run on the ECO copies at commit ``4c30ce6``
+and are not part of the build. None of the mutants that sign-off drew in
+release 2.0's full and release runs (the same 53 in both) lies on that
+logic. Two are in ``det_recip.sv``, on the pair decode and the noise
+length, and three on the wrappers' request registers that feed the gate
+enables (``ce_q`` of ``u_gram_hi`` inverted, ``re_q`` and ``we_q`` of the
+sample buffer stuck at 0). This logic is therefore covered by the cases
+and the model check above and by ``make gate-check``, not by mutants.
 
 Scan shift and four-state runs
 ------------------------------
@@ -321,10 +431,10 @@ Two scripts of our own cover what the bench and sign-off leave out.
   (``SCAN_STAGE=5_place`` takes the placed one) and checks that the chain
   file lists every scan flop of that database exactly once. Verilator then
   simulates the netlist with cell models that Yosys derives from the kit's
-  Liberty, the hand model of ``ICGx1`` and the macro models. With
-  ``test_mode`` and ``scan_en`` high and both clocks at 10 ns, each chain
-  gets a 0011 flush pattern with a 16-bit marker that holds the chain's
-  number. A chain passes when 256 bits leave its ``scan_out`` exactly its
+  Liberty, hand-written models of the clock gates (``ICGx1``, ``ICGx5``
+  and ``ICGx8DC``) and the macro models. With ``test_mode`` and
+  ``scan_en`` high and both clocks at 10 ns, each chain gets a 0011 flush
+  pattern with a 16-bit marker that holds the chain's number. A chain passes when 256 bits leave its ``scan_out`` exactly its
   length later, inverted when its parity is 1.
 - ``make xcheck`` runs the RTL in Icarus with a short stimulus of its own:
   one bundle and two symbols of the fullscale case on the reset
@@ -332,7 +442,8 @@ Two scripts of our own cover what the bench and sign-off leave out.
   then a core reset with LLRs in flight and a ring reset. It holds the
   outputs to the rule on unknown values in *Eupen-DET interface* (section
   Resets) in the middle of every cycle, and it fails unless 64 LLR beats
-  and 12 ring bytes come out.
+  and 12 ring bytes come out. The stimulus is short because Icarus runs
+  the bench far slower than Verilator.
 
 Three more checks judge the layout. ``make final-check`` runs the
 floorplan and scan check of CI on the final database, with an item for the
@@ -361,7 +472,7 @@ where it should.
    * - ``scan-sim-bad``
      - flop 480 of chain 5 (counted from 0) bypassed in a copy of the
        netlist
-     - chain 5 alone, measured 960 stages without inversion
+     - chain 5 alone, 966 stages measured against 967, without inversion
      - as expected
    * - ``xcheck-bad``
      - core reset pin never asserted
@@ -395,142 +506,10 @@ where it should.
      - the search finds that pair, and the stage moves its cell
      - as expected (run record *Release 2.0*)
 
-The chains pass on the globally placed database (run record *Scan shift
-simulation on the global placement*). ``xcheck`` first failed because
-``m_llr_tuser`` was unknown from the core reset to the first LLR beat (core
-cycles 3 to 1210): the egress loaded its output register at reset from a
-FIFO entry that had never been written. The reset load now clears the user
-bits, and ``xcheck`` passes (``XCHECK PASS`` at 1,891.5 ns).
-
-Release 1.3
------------
-
-The relaxed pair step's bench is the same bench with the ECO's patch
-(``eco/relaxed_step.patch``), run on a copy under ``build/eco`` whose
-cases the patched generator writes again (``make eco-bench``). Its
-``fullscale`` run also plays the case ``smalldet`` after a core reset. The
-case has a pair with ``det0 = 4``, one whose ``Pjj`` reaches the 12-bit
-rail only through the scaling (1820 at ``w = 1``, 2047 at 9/8), one with a
-clamped determinant on a channel of full rank, and steps at the 14-bit rail
-of ``di`` (review findings RX-4 and RX-5). All 12 runs pass, with 99.5% of
-lines, 98.4% of branches and every mutant caught (30 of 30 and 20 of 20 in
-control logic) in sign-off's run on the copy.
-
-Release 1.4
------------
-
-The scaled clamp's bench is the same bench with both patches
-(``eco/relaxed_step.patch``, then ``eco/scaled_clamp.patch``), run on a
-copy under ``build/clamp`` whose cases the patched generator writes again
-(``make clamp-bench``). Its ``fullscale`` run plays ``smalldet`` and then
-the new case ``branch`` behind another core reset. ``branch`` has seven
-pairs in the branch of a free ``sh`` below 0: a pair alone with a
-correlation of 0.999, correlated pairs at full level (0.99 to 0.999), a
-user 30 dB below a partner at correlations of 0.3 to 0.95, a pair 20 dB
-down, and an absent partner. Their free ``sh`` runs from -1 to -3, with
-both signs of ``d``. Three pairs of ``smalldet`` take the branch too (-5,
--6 and -10), so its expected LLRs change in 23 of 192 beats. The other
-cases keep release 1.3's files bit for bit. All 12 runs pass, with 99.7%
-of lines, 98.6% of branches and 30 of 30 and 20 of 20 mutants caught in
-sign-off's run on the copy (``make clamp-mutants``). None of sign-off's
-drawn mutants falls on the changed lines.
-
-The changed logic has mutants of its own (``make clamp-own-mutants``,
-``eco/clamp_mutants.toml``): release 1.3's ``s = n - 1`` back, the branch
-inverted or moved to -2, ``sh`` not cleared, ``s`` one too large, a bit of
-``s_free`` stuck low or high, and ``sh_free`` one too large. Each builds
-the copy with one mutant and runs ``fullscale``, which must fail. All 8
-are caught. The check stops when a mutant's text does not occur exactly
-once, when Verilator is missing, or when the unmutated run fails, and it
-fails when a mutant survives; each of these was seen on a bad input.
-
-The model check (``make clamp-model-check``) gains the contraction
-``max|eig(I - P G 2^-(sh+16))|`` of every pair of every case, over the
-users whose ``S(k,k)`` is 2 or more, as ``FIGURE contraction``, and fails
-on any pair at 1 or more and when the figure is not below 1. With
-release 1.3's clamp (``MODEL_CHECK_FLAGS=--break=clamp``) it fails at
-1.0923 on eight pairs of ``smalldet`` and ``branch``; with the scaled
-clamp the figure is 0.9990, from the pair of ``smalldet`` whose
-determinant is clamped.
-
-Release 1.5
------------
-
-The part shift for each row is tested on a copy with all three patches
-(``eco/row_shift.patch`` last) under ``build/rowshift`` (``make
-rowshift-bench``). Its ``fullscale`` run plays ``smalldet``, ``branch``
-and then the new case ``singular`` behind another core reset. ``singular``
-holds the review's typed-in pairs, each rebuilt from integer channels
-whose Gram gives its entries: RY-1's full-scale user beside a 1 LSB
-estimate and 16-QAM user beside ``D = 160``, RY-2's correlated pairs at a
-free ``sh`` of -4 and -3 and its pair with a raw determinant below 0,
-RY-3's pair, drawn correlated pairs at -4, -5 and -6, RZ-1's two
-near-singular pairs and the two pairs that the row guard lets through.
-The bench checks every LLR bit for bit, so RY-1's words (``Pjj = 9`` with
-the shift for each row, 0 with the scaled clamp) and the row of each
-finished product (RZ-3) are checked there. ``branch`` changes 152 of its
-768 LLR beats (bundle 2, the users 30 dB down), and every other case keeps
-release 1.4's files. All 12 runs pass, with 99.7% of lines, 98.7% of
-branches and 30 of 30 and 20 of 20 mutants caught in sign-off's full run
-on the copy.
-
-The changed logic has mutants of its own (``make rowshift-own-mutants``,
-``eco/row_mutants.toml``): the row of a finished product taken from the
-current part, the two rows swapped, ``len_max`` for both rows, the guard
-at ``n + 7`` or its result inverted, ``n`` in place of ``n - 1`` for a
-row that fits, the lengths not cleared, row ``j`` taking every product,
-and the scaled clamp's ``s`` back in the branch. All 9 are caught. The
-guard at ``n + 7`` first survived, because no row of any case lay at
-``n + 7``. Bundle 6 of ``singular`` was added for it: rows at exactly
-``n + 7``, ``n + 6`` and ``n + 5`` beside a full-scale pair.
-
-The model check (``make rowshift-model-check``) prints ``FIGURE
-contraction`` over every pair of every case apart from the six pairs of
-``singular`` that it lists with their cause (``signoff/pending``, row
-``model_singular_pairs``), and ``FIGURE contraction_all`` over every pair.
-A listed pair that contracts fails the check, so the list cannot go stale.
-``--break=rows`` (the scaled clamp back), ``--break=guard`` (the shift for
-each row without its guard) and ``--break=clamp`` (release 1.3's clamp)
-each make it fail.
-
-Release 1.6
------------
-
-The macro clock gates are tested on a copy with all four patches
-(``eco/macro_gating.patch`` last) under ``build/gating``. The bench and the
-committed cases are release 1.5's and do not change: ``make gating-bench``
-passes all 12 runs, and ``make gating-mutants`` gives 99.7% of lines,
-98.7% of branches and 30 of 30 and 20 of 20 mutants. Since the bench
-compares every LLR beat with the model's files, which release 1.6 does not
-change, a passing run is bit-exact to release 1.5. A scratch run of both
-copies under Verilator, logging every LLR transfer and every change of an
-output port with its cycle, gave identical logs on all 12 runs.
-
-The bench cannot see how a macro is clocked in a cycle where it is idle,
-so the changed logic has a check of its structure too
-(``scripts/check_macro_gates.py``, ``make gating-gate-check``). It
-elaborates each memory wrapper and checks that every macro clock pin is
-driven by exactly one ``det_cg`` whose enable is the macro's own
-``macro_ce``, ``macro_we`` or ``macro_re``, whose test enable is
-``test_mode`` and whose output drives only that pin. It fails on release
-1.5's copy, which has no gates, and on hand-broken copies.
-
-The own mutants (``make gating-own-mutants``, ``eco/gating_mutants.toml``)
-run the bench first and the structural check on each mutant that the bench
-lets through. All 18 are caught, 10 by the bench and 8 by the structure.
-Three of the 8 gate on ``ce_q``, ``we_q`` or ``re_q`` in place of the
-masked enable, which with ``test_mode`` on the test enable gives the same
-clock in every mode, so only the structure tells them apart. The other
-five tie the test enable low or leave a macro on the free clock or one
-gate on both ports, which changes the clock only in cycles where the
-macro's enables are low.
-
-The model check (``make gating-model-check``) is release 1.5's and gives
-the same figures and listed misses. The four-state run passes with
-release 1.5's figures. A scratch probe on the 19 gated clocks found them
-unknown at most at the first four edges after power-up, before the core
-reset acts, as the macros' enable pins were in release 1.5, and never
-unknown around a core reset in mid-traffic.
+``make scan-sim`` passes on the final database of release 2.0 (run record
+*Release 2.0*) and on the globally placed database (run record *Scan
+shift simulation on the global placement*). ``make xcheck`` passes
+(``XCHECK PASS`` at 1,891.5 ns).
 
 Open points
 -----------
@@ -538,15 +517,14 @@ Open points
 - The four-state run inherits the optimism of RTL simulation. An ``if``
   on an unknown condition takes its ``else`` branch, so an unknown can be
   lost on the way to a port. With the core reset pin never asserted,
-  ``m_llr_tvalid`` came out known although the egress had never been
+  ``m_llr_tvalid`` comes out known although the egress has never been
   reset.
-- ``backpressure`` and ``modall`` failed in Icarus while they passed in
-  Verilator. Icarus 13 read a bare genvar in a port connection of the
-  ingress as an implicit net that is always ``z``, so both descriptor
-  clock-gate enables went unknown and both halves took each new
-  descriptor. The enable is now formed in an ``assign``, and all 12 runs
-  pass in Icarus. Icarus elaborates the RTL for about four minutes, so the
-  four-state run has a short stimulus of its own.
+- ``model/check_model.py`` fails on a listed pair of ``singular`` that
+  contracts (``below 1 although listed as a miss``), but ``make
+  model-check`` matches every failing pair of ``singular`` to the row
+  ``model_singular_pairs`` and reports such a line as a listed miss. A
+  pair of ``singular`` that is not listed and reaches 1 still fails the
+  target through ``FIGURE contraction``.
 - Not checked: LLRs of a set bound to the reset values because the ring
   node holds no valid word (``reset_cfg`` reads only the status
   registers), a set of 512 beats without ``tlast``, saturation of the

@@ -116,6 +116,28 @@ Own checks (``make signoff``)
 - ``xcheck``: passed.
 - ``views``: built, and ``scripts/check_views.tcl`` passed all checks.
 
+Four-state and Icarus runs of the bench
+---------------------------------------
+
+Two faults that only four-state simulation showed were mended before the
+release commit:
+
+- ``make xcheck`` first failed because ``m_llr_tuser`` was unknown from
+  the core reset to the first LLR beat (core cycles 3 to 1210). The egress
+  loaded its output register at reset from a FIFO entry that had never
+  been written. The reset load was made to clear the user bits (commit
+  ``f05eb0c``), and ``xcheck`` passed.
+- In Icarus 13, ``ring``, ``ring_reset``, ``cfgchange``, ``fullscale``,
+  ``strong_weak`` and ``reset_cfg`` passed, ``backpressure`` and
+  ``modall`` failed while they passed in Verilator, and ``workload``,
+  ``core_reset``, ``realign`` and ``wide`` had not finished after 15
+  minutes, with no error up to then. Icarus read a bare genvar in a port
+  connection of the ingress as an implicit net that is always ``z``, so
+  both descriptor clock-gate enables went unknown and both halves took
+  each new descriptor. With the enable formed in an ``assign``, in the
+  same commit, all twelve runs of the bench of that time passed in
+  Icarus, which then took about four minutes to elaborate the RTL.
+
 After the release commit
 ------------------------
 

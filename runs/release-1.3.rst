@@ -26,6 +26,9 @@ What changed from release 1.2
   ``eco/relaxed_step.patch``, which ``make eco-copy`` applies to a copy
   under ``build/eco``; release 1.2's sources are unchanged, and
   ``make signoff-1.2`` still signs off release 1.2.
+- The copy's bench (``make eco-bench``) reads the cases that the patched
+  generator writes again, and its ``fullscale`` run also plays the new
+  case ``smalldet`` after a core reset (review rows RX-4 and RX-5).
 - The ECO stage (``make relax``, run record *Relaxed pair step: ECO*) adds
   33 gates in free sites, routes 71 nets incrementally and needs no
   repair: the worst path through the new gates has +4.5 ps at SS.

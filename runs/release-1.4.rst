@@ -245,6 +245,29 @@ Before and after
      - 8 of 8 (``make clamp-own-mutants`` in the release's ``make signoff``)
      -
 
+Bench, own mutants and model check of the copy
+----------------------------------------------
+
+The copy's ``fullscale`` run (``make clamp-bench``) played ``smalldet`` and
+then the new case ``branch`` behind another core reset. Three pairs of
+``smalldet`` take the branch (free ``sh`` of -5, -6 and -10), so its
+expected LLRs changed in 23 of its 192 beats. The other cases kept
+release 1.3's files bit for bit. None of sign-off's drawn mutants fell on
+the changed lines.
+
+The own mutants (``make clamp-own-mutants``, ``eco/clamp_mutants.toml``)
+are release 1.3's ``s = n - 1`` back, the branch inverted or moved to -2,
+``sh`` not cleared, ``s`` one too large, a bit of ``s_free`` stuck low or
+high, and ``sh_free`` one too large. Each builds the copy with one mutant
+and runs ``fullscale``, which must fail, and all 8 were caught. The
+target stops when a mutant's text does not occur exactly once, when
+Verilator is missing or when the unmutated run fails, and it fails when a
+mutant survives. Each of these was seen on a bad input.
+
+``make clamp-model-check`` gained ``FIGURE contraction``. With release
+1.3's clamp (``MODEL_CHECK_FLAGS=--break=clamp``) it failed at 1.0923 on
+eight pairs of ``smalldet`` and ``branch``.
+
 What was not run or checked
 ---------------------------
 

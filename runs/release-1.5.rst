@@ -277,6 +277,28 @@ What release 1.5 loses against release 1.4
   of mean in ``smalldet`` and 0.10 and 0.26 dB in the 20 and 30 dB seed
   7003 families. Against release 1.4 these are unchanged.
 
+Bench, own mutants and model check of the copy
+----------------------------------------------
+
+The copy's ``fullscale`` run (``make rowshift-bench``) played ``smalldet``,
+``branch`` and then the new case ``singular`` behind another core reset.
+``branch`` changed 152 of its 768 LLR beats (bundle 2, the users 30 dB
+down), and every other case kept release 1.4's files.
+
+The own mutants (``make rowshift-own-mutants``, ``eco/row_mutants.toml``)
+are the row of a finished product taken from the current part, the two
+rows swapped, ``len_max`` for both rows, the guard at ``n + 7`` or its
+result inverted, ``n`` in place of ``n - 1`` for a row that fits, the
+lengths not cleared, row ``j`` taking every product, and the scaled
+clamp's ``s`` back in the branch. All 9 were caught once bundle 6 of
+``singular`` was added for the guard at ``n + 7`` (run record *Part shift
+for each row: model study*).
+
+``make rowshift-model-check`` leaves the six listed pairs of ``singular``
+out of ``FIGURE contraction`` and prints ``FIGURE contraction_all`` over
+every pair. ``--break=rows``, ``--break=guard`` and ``--break=clamp`` each
+made it fail.
+
 What was not run or checked
 ---------------------------
 

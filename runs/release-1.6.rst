@@ -186,6 +186,30 @@ Before and after
      - 18 of 18, 10 by the bench and 8 by the gates' structure
      - 9 of 9
 
+Bench, own mutants and four-state run of the copy
+-------------------------------------------------
+
+The copy's bench and cases are release 1.5's. Since the bench compares
+every LLR beat with the model's files, which release 1.6 does not change,
+a passing run is bit-exact to release 1.5. A scratch run of both copies
+under Verilator, logging every LLR transfer and every change of an output
+port with its cycle, gave identical logs on all 12 runs.
+
+``make gating-gate-check`` failed on release 1.5's copy, which has no
+gates, and on hand-broken copies. The own mutants (``make
+gating-own-mutants``, ``eco/gating_mutants.toml``) run the bench first and
+the structural check on each mutant that the bench lets through. Of the
+18, the bench caught 10 and the structure 8. Three of the 8 gate on
+``ce_q``, ``we_q`` or ``re_q`` in place of the masked enable. The other
+five tie the test enable low, leave a macro on the free clock or put one
+gate on both ports.
+
+The four-state run passed with release 1.5's figures. A scratch probe on
+the 19 gated clocks found them unknown at most at the first four edges
+after power-up, before the core reset acts, as the macros' enable pins
+were in release 1.5, and never unknown around a core reset in
+mid-traffic.
+
 Not run
 -------
 
