@@ -376,6 +376,12 @@ perturbation of the pair step (``MODEL_CHECK_FLAGS=--break=STAGE``):
      - ``FIGURE contraction`` 1.9053, the files of ``smalldet`` and
        ``singular`` differ
 
+A failing line of ``singular`` is a listed miss only when it names the
+figure that the pair is kept out of. A listed pair that contracts (``below
+1 although listed as a miss``) and a pair of ``singular`` that is not
+listed fail the target as unlisted lines. With ``--break=rows`` both
+occur (bundle 4's pair (4,5) at 0.9905, bundle 0's pair (0,1) at 1.0000).
+
 Macro clock gates
 -----------------
 
@@ -519,12 +525,6 @@ Open points
   lost on the way to a port. With the core reset pin never asserted,
   ``m_llr_tvalid`` comes out known although the egress has never been
   reset.
-- ``model/check_model.py`` fails on a listed pair of ``singular`` that
-  contracts (``below 1 although listed as a miss``), but ``make
-  model-check`` matches every failing pair of ``singular`` to the row
-  ``model_singular_pairs`` and reports such a line as a listed miss. A
-  pair of ``singular`` that is not listed and reaches 1 still fails the
-  target through ``FIGURE contraction``.
 - Not checked: LLRs of a set bound to the reset values because the ring
   node holds no valid word (``reset_cfg`` reads only the status
   registers), a set of 512 beats without ``tlast``, saturation of the
@@ -534,4 +534,5 @@ Open points
   expects after a cut. ``steady_reset`` covers leads of two and three
   sets after a core reset, and ``small_leads`` leads of 0 and 1 with the
   channel stream paced by the samples. A channel stream that starts
-  behind the sample stream is not run.
+  behind the sample stream is not run, nor a lead of four slots or more
+  after a core reset.

@@ -115,7 +115,10 @@ gds-check-bad:
 MODEL_CHECK_FLAGS ?=
 MODEL_WEAK_USER := model_weak_user=^FAIL[[:space:]]\((b|c)\)[[:space:]]weak:[[:space:]]user[[:space:]]5[^0-9]
 MODEL_RELAX_ARITHMETIC := model_relax_arithmetic=^FAIL[[:space:]]\(b\)[[:space:]](strong:[[:space:]]user[[:space:]][013]|wide:[[:space:]]user[[:space:]]0)[[:space:]]arithmetic
-MODEL_SINGULAR := model_singular_pairs=^FAIL[[:space:]]\(e\)[[:space:]]singular[[:space:]]
+# A listed pair's line names the figure that it is kept out of. A listed
+# pair that contracts, or a pair of singular that is not listed, has no
+# such ending and stays unlisted.
+MODEL_SINGULAR := model_singular_pairs=^FAIL[[:space:]]\(e\)[[:space:]]singular[[:space:]].*kept[[:space:]]out[[:space:]]of[[:space:]]FIGURE[[:space:]]contraction[[:space:]]\(
 
 # Goals of the model: the relaxed step must raise every channel case's
 # worst user against ZF by at least this much over the plain step, and
