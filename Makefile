@@ -300,7 +300,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: gds
 	$(call release_checks,$(CONFIG),build/signoff-full,clock-report final-check gds-check scan-sim xcheck \
-	  views reports hold-cells leakage gate-check model-check)
+	  views reports hold-cells leakage gate-check model-check own-mutants)
 
 # CLEAN
 .PHONY: clean

@@ -18,11 +18,11 @@ for the plan, with its severity, the fix in the specification, and the
 bench run, assertion, check or flow run that covers it. Bench runs are
 named by their ``+test`` plusarg (see ``testplan.rst``), and ``make
 bench`` and ``make mutants`` run those that the bench entry of
-``design.json`` lists. The hand-written mutants of
-the changed logic (``eco/*_mutants.toml``) and the studies ``--study
-contraction`` and ``--study rowshift`` of ``model/relaxation.py`` named
-below read the patched copies of commit ``4c30ce6`` and run at that
-commit. They are not part of the build.
+``design.json`` lists. ``make own-mutants`` runs the hand-written mutants
+of the pair step and the macro clock gates (``tests/mutants/``). The
+studies ``--study contraction`` and ``--study rowshift`` of
+``model/relaxation.py`` named below read the patched copies of commit
+``4c30ce6`` and run at that commit. They are not part of the build.
 
 .. list-table::
    :header-rows: 1
@@ -232,8 +232,8 @@ quotient that the plan states). The rows below are what it found.
        -17.1 and -16.1 dB to 1.6, -4.8 and -5.1 dB against ZF. The pairs
        that still fail are rows RY-1 and RY-2.
      - ``branch`` case (seven pairs at a free ``sh`` of -1 to -3),
-       ``FIGURE contraction`` of ``make model-check``, own mutants of
-       ``eco/clamp_mutants.toml``, ``python3 model/relaxation.py --study
+       ``FIGURE contraction`` of ``make model-check``, ``make
+       own-mutants`` (pair step), ``python3 model/relaxation.py --study
        contraction`` (run record *Always-contracting pair step: model
        study*)
    * - RX-2
@@ -432,8 +432,8 @@ bit-exact model.
      - moderate
      - The RTL decodes the row of the finished product from the next part
        (0, 2 and 5 for row ``j``), as the plan now states.
-     - ``singular`` case (bit-exact words of RY-1's pair), own mutant
-       ``row_filed_by_current_part`` of ``eco/row_mutants.toml``
+     - ``singular`` case (bit-exact words of RY-1's pair), mutant
+       ``row_filed_by_current_part`` of ``make own-mutants``
    * - RZ-4
      - A user about 61 to 72 dB down has ``S(i,i) = 1``, which pass 2
        rounds to 0, so that pair's contraction is exactly 1 whatever
@@ -493,8 +493,8 @@ bit-exact model.
        stops its macro and fails the bench bit-exactly; an extra edge on
        an idle cycle is harmless to the data, since the macro's pins are
        low.
-     - ``make bench``, ``make gate-check`` (gate structure), own mutants
-       of ``eco/gating_mutants.toml``
+     - ``make bench``, ``make gate-check`` (gate structure), ``make
+       own-mutants`` (macro gates)
    * - RG-4
      - The plan's fallback of forming the enable elsewhere could gate an
        access edge away, and the enable's setup leaves hundreds of

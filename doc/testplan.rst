@@ -417,16 +417,43 @@ the faulty pin alone (5 of 6):
        tied low
      - ``scan_en is 1'b0, not test_mode``
 
-The own mutants of the pair step and the macro gates
-(``eco/clamp_mutants.toml``, ``eco/row_mutants.toml`` and
-``eco/gating_mutants.toml``) run on the ECO copies at commit ``4c30ce6``
-and are not part of the build. None of the mutants that sign-off drew in
-release 2.0's full and release runs (the same 53 in both) lies on that
-logic. Two are in ``det_recip.sv``, on the pair decode and the noise
-length, and three on the wrappers' request registers that feed the gate
-enables (``ce_q`` of ``u_gram_hi`` inverted, ``re_q`` and ``we_q`` of the
-sample buffer stuck at 0). This logic is therefore covered by the cases
-and the model check above and by ``make gate-check``, not by mutants.
+None of the mutants that sign-off drew in release 2.0's full and release
+runs (the same 53 in both) lies on the pair step's clamp and row shift or
+on the macro gates. Two are in ``det_recip.sv``, on the pair decode and
+the noise length, and three on the wrappers' request registers that feed
+the gate enables (``ce_q`` of ``u_gram_hi`` inverted, ``re_q`` and
+``we_q`` of the sample buffer stuck at 0). That logic has hand-written
+mutants of its own (``make own-mutants``, ``tests/mutants/``), each built
+into a copy of the RTL and run on ``fullscale``. A macro gate mutant that
+the bench passes changes the clock only where the macro is idle, and is
+then judged by the gate check. The target fails on a survivor, on a copy
+that does not build, on a mutant text that does not occur exactly once,
+and when the unmutated run fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - mutants
+     - result
+   * - ``pair_step.toml``
+     - the branch inverted or moved to -2, a bit of ``s_free`` stuck low
+       or high, ``sh_free`` one too large, the row of a finished product
+       taken from the current part, the two rows swapped, ``len_max`` for
+       both rows, the guard at ``n + 7`` or inverted, ``n`` in place of
+       ``n - 1`` for a row that fits, the lengths not cleared, row ``j``
+       taking every product, the scaled clamp's ``s`` in the branch
+     - 14 of 14 killed by the bench
+   * - ``macro_gates.toml``
+     - a macro's gate enabled by the unmasked or the registered request,
+       by the write enable or by either port's enable, a macro on the
+       free clock or on the address registers' gated clock, one gate for
+       both ports of a register file, the two ports' enables swapped, and
+       a test enable tied low
+     - 18 of 18 killed, 10 by the bench and 8 by the gate check
+
+A mutant that keeps the function (``(sh_free) < 0`` for ``sh_free < 0``)
+survives, and the run then fails.
 
 Scan shift and four-state runs
 ------------------------------

@@ -176,3 +176,21 @@ endef
 .PHONY: model-check
 model-check:
 	$(call model_check,model/check_model.py,build/model-check/check_model.log,detection_gain_db weak_user_db contraction,$(MODEL_WEAK_USER) $(MODEL_RELAX_ARITHMETIC) $(MODEL_SINGULAR),detection_gain_db=$(DETECTION_GAIN_GOAL_DB),contraction=$(CONTRACTION_GOAL))
+
+# OWN MUTANTS
+# Sign-off's drawn mutants miss the pair step's clamp and row shift and the
+# macro clock gates, so those have hand-written mutants, each run on the
+# bench's fullscale run. A macro gate mutant that the bench passes changes
+# the clock only where the macro is idle, and is then judged by the gate
+# check. A survivor, a copy that does not build or an unmutated run that
+# fails makes the target fail.
+OWN_MUTANTS := $(VERIF)/mutants
+
+.PHONY: own-mutants
+own-mutants: platform
+	@failed=""; \
+	python3 tests/mutants/run.py tests/mutants/pair_step.toml $(OWN_MUTANTS)/pair_step || failed="$$failed pair_step"; \
+	python3 tests/mutants/run.py tests/mutants/macro_gates.toml $(OWN_MUTANTS)/macro_gates --structure || \
+	  failed="$$failed macro_gates"; \
+	if [ -n "$$failed" ]; then echo "make $@ failed:$$failed"; exit 1; fi; \
+	echo "make $@ passed"
