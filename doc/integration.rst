@@ -222,7 +222,10 @@ Every flop is a scan flop. In ``shift`` mode (``test_mode`` = 1,
 ``scan_en`` = 1, both clocks at 100 MHz) 16 chains on ``core_clk`` and one
 on ``ring_clk`` run from ``scan_in[i]`` to ``scan_out[i]``, so no chain
 crosses a domain and there is no lockup latch. In ``func`` both test pins
-must be held at 0.
+must be held at 0. ``scan_en`` reaches its farthest scan flop 2.7 ns after
+the pin at SS, through a buffer tree of up to 22 stages (run record
+*Release 2.0*), so a change of ``scan_en`` settles within one 10 ns
+period.
 
 .. list-table::
    :header-rows: 1
