@@ -302,6 +302,14 @@ Release run (``--release``, commit ``7eb2dc5``)::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS det_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The release run was repeated on commit ``395ddf5``, after the documents,
+the model check's listed pattern and ``make own-mutants`` had changed, on
+the same database (``--out build/signoff-release-s14``). It gave the
+same verdict, ``record`` 18 of 18 and the same figures::
+
+    figures: ... setup_slack_ns=0.000306 hold_slack_ns=0.003737 ... power_mw=101.58 ...
+    SIGNOFF PASS det_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Own checks of ``make signoff``, each as its own make target on the same
 database, all passed::
 
