@@ -19,7 +19,8 @@ bench run, assertion, check or flow run that covers it. Bench runs are
 named by their ``+test`` plusarg (see ``testplan.rst``), and ``make
 bench`` and ``make mutants`` run those that the bench entry of
 ``design.json`` lists. ``make own-mutants`` runs the hand-written mutants
-of the pair step and the macro clock gates (``tests/mutants/``). The
+of the pair step, the macro clock gates and the set release
+(``tests/mutants/``). The
 studies ``--study contraction`` and ``--study rowshift`` of
 ``model/relaxation.py`` named below read the patched copies of commit
 ``4c30ce6`` and run at that commit. They are not part of the build.

@@ -232,7 +232,9 @@ The core holds at most two channel sets, in bank pair A (banks 0 and 1) and
 bank pair B (banks 2 and 3). Sets are stored in arrival order into whichever
 pair is free. A set's banks are freed only when the LLR unit has finished
 that set's last group, so at most two sets are live in the core and each
-carries its own configuration.
+carries its own configuration. While ``m_llr_tready`` is high, the first
+beat of the next set beyond the two-beat input buffer is taken two cycles
+after the last LLR beat of the set that held the pair has left ``m_llr``.
 
 At the first beat of each symbol the ingress compares the symbol's slot
 number ``t`` with the sets it holds:

@@ -30,6 +30,9 @@ Testbench
   first beat after each core reset and nowhere else. It also checks that
   ``m_llr`` keeps ``tvalid`` and its beat while stalled, and that no
   handshake output is unknown once reset has acted.
+- The set release check records the cycle at which each channel beat is
+  first offered and taken and the cycle at which each LLR beat leaves
+  ``m_llr`` (section Set release).
 - The bench predicts the symbols kept after a cut with its own model of
   the slot rules in *Eupen-DET interface* (section Slots and channel
   sets). From a core reset until the first set is taken, a set that does
@@ -91,9 +94,12 @@ Runs
      - workload
      - Three slots of one bundle, sources always valid and sink always
        ready, with a set swap in the measured window. Gives the
-       throughput figures and the activity for power.
-     - DR-1, throughput
-     - pass, 70 cycles, 8 lanes
+       throughput figures and the activity for power. Set 2 waits for
+       set 0's bank pair, and the set release check judges when it is
+       taken.
+     - DR-1, throughput, set release
+     - pass, 70 cycles, 8 lanes; set 2 taken 2 cycles after set 0's
+       last LLR beat
    * - ``modall``
      - modall
      - All four modulations for all users, one set each, with random
@@ -315,6 +321,56 @@ after it, data moving or ``tvalid`` falling while stalled,
 an extra beat and a silent ring. So do a missing or short case file, a
 changed line of ``llr.hex`` and a changed configuration word in
 ``cfg.hex``.
+
+Set release
+-----------
+
+*Eupen-DET interface* (section Slots and channel sets) frees a set's bank
+pair when the LLR unit has finished the set's last group, and not before.
+While ``m_llr_tready`` is high, the next set's first beat beyond the
+two-beat input buffer is then taken two cycles after the last LLR beat
+of the set that held the pair. The bench checks this in every run that
+streams its sets with each set's own configuration word
+(``stream_sets``): when the sink takes every beat, each set from the
+third on whose third beat was offered before the last LLR beat of the set
+two before it must be taken exactly two cycles after that beat. A set
+offered later is reported as not held back, and a run that holds back no
+set fails, since the check would judge nothing. A run with a sink that
+holds beats back reports that it is not judged.
+
+Of the bench entry's runs, only ``workload`` meets these conditions, with
+one set held back: channel beat 66 of set 2 is taken at cycle 11,987, two
+cycles after LLR beat 1,151, the last of set 0. The other cases that
+stream their sets hold one or two sets, and ``modall`` runs the sink at
+70%.
+
+The LLRs do not show when a set is freed. On a copy of the RTL in which
+the sequencer counts the groups taken on the cycles without
+``grp_ready`` (``rtl/det_seq.sv``, ``if (!(grp_ready))`` for ``if
+(grp_ready)`` in the count ``taken``), the pair is freed up to seven
+groups early or late, and every run passed before this check. With it,
+``workload`` fails: ``channel beat 66 (set 2) taken at cycle 12267, 282
+cycles after the last LLR beat of set 0 (beat 1151 at cycle 11985),
+expected 2``.
+
+``make own-mutants`` runs the table ``set_release.toml`` on ``workload``
+and then ``modall``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutants
+     - result
+   * - the count of groups taken on cycles without ``grp_ready`` or in
+       steps of two, the count of groups finished on cycles without
+       ``llr_group_done``, the target one group late or early,
+       ``set_done`` without waiting for the target, ``set_done`` naming
+       the new set's pair, and ``set_done`` held high after its first
+       pulse
+     - 8 of 8 killed by the bench: six by the set release check of
+       ``workload`` (282 or 1,122 cycles late, 248 or 253 cycles early),
+       the new set's pair by an LLR beat of ``workload``, and the held
+       pulse by an LLR beat of ``modall``
 
 Arithmetic corner cases
 -----------------------
@@ -563,3 +619,6 @@ Open points
   channel stream paced by the samples. A channel stream that starts
   behind the sample stream is not run, nor a lead of four slots or more
   after a core reset.
+- The set release check judges one set in the bench entry's runs, set 2
+  of ``workload``, with the sink always ready. When the sink holds beats
+  back, the moment a set is freed is not checked.

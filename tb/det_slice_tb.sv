@@ -321,10 +321,21 @@ module det_slice_tb;
   int chan_restart_request = 0;
   int chan_restart_done = 0;
 
+  // Cycle at which each beat of chan.hex was first offered and at which it was taken, -1 for
+  // neither; cleared by each case start.
+  int chan_offer_cycle [CHAN_BEATS_MAX];
+  int chan_take_cycle [CHAN_BEATS_MAX];
+
   always @(posedge core_clk) begin : chan_source
     int next;
     bit holding;
     next = chan_index;
+    if (s_chan_tvalid && chan_index >= 0 && chan_index < CHAN_BEATS_MAX) begin
+      if (chan_offer_cycle[chan_index] < 0)
+        chan_offer_cycle[chan_index] = core_cycle;
+      if (s_chan_tready === 1'b1 && chan_take_cycle[chan_index] < 0)
+        chan_take_cycle[chan_index] = core_cycle;
+    end
     holding = s_chan_tvalid && !s_chan_tready;
     if (s_chan_tvalid && s_chan_tready)
       next = next + 1;
@@ -411,6 +422,7 @@ module det_slice_tb;
   bit first_cycle_chan = 1'b0;
   bit llr_stalled = 1'b0;
   logic [54:0] llr_held;
+  int llr_line_cycle [LLR_BEATS_MAX];   // cycle at which each beat of llr.hex left m_llr, -1 before
 
   always @(posedge core_clk) begin : llr_checker
     bit in_reset;
@@ -484,6 +496,8 @@ module det_slice_tb;
                          expected[47:0], expected[48], expected_user));
         if (line == window_start_beat)
           window_first_cycle = core_cycle;
+        if (line >= 0 && line < LLR_BEATS_MAX)
+          llr_line_cycle[line] = core_cycle;
         plan_position = plan_position + 1;
       end
       if (m_llr_tlast === 1'b1)
@@ -857,8 +871,61 @@ module det_slice_tb;
   // The first channel beat may go ahead of the commit, because a set binds its word only when it
   // is stored whole.
   task automatic start_case();
+    foreach (chan_offer_cycle[i]) chan_offer_cycle[i] = -1;
+    foreach (chan_take_cycle[i]) chan_take_cycle[i] = -1;
+    foreach (llr_line_cycle[i]) llr_line_cycle[i] = -1;
     plan_all();
     restart_sources(0, set_start[0] + 1, 0, samp_beats);
+  endtask
+
+  // A set's bank pair is freed when the set's last group has left the LLR unit, and not before
+  // (doc/interface.rst, Slots and channel sets). While the sink takes every beat, the next set's
+  // first beat beyond the two-beat input buffer is taken SET_RELEASE_LAG cycles after the last LLR
+  // beat of the set that held the pair. A set that the bench offered only after that beat was not
+  // held back and is not judged; a run that holds back no set fails, as the check would be empty.
+  localparam int SET_RELEASE_LAG = 2;
+
+  task automatic check_set_release();
+    int held_back;
+    int last_symbol;
+    int last_line;
+    int beat;
+    int left;
+    held_back = 0;
+    if (sink_ready_pct != 100 || set_count < 3) begin
+      $display("set release: not judged in this run (sink ready %0d%%, %0d sets)", sink_ready_pct, set_count);
+      return;
+    end
+    for (int k = 2; k < set_count; k++) begin
+      last_symbol = set_first_symbol[k - 1] - 2;
+      beat = set_start[k] + 2;
+      if (last_symbol < set_first_symbol[k - 2] - 1 || last_symbol >= symbol_count
+          || symbol_slot[last_symbol] != set_slot[k - 2] || beat >= set_end[k]) begin
+        fail($sformatf("set release: case %s has no last symbol of set %0d or no third beat of set %0d",
+                       case_name, k - 2, k));
+        continue;
+      end
+      last_line = symbol_llr_end[last_symbol] - 1;
+      left = llr_line_cycle[last_line];
+      if (left < 0 || chan_take_cycle[beat] < 0) begin
+        fail($sformatf("set release: set %0d: no record of LLR beat %0d or channel beat %0d", k,
+                       last_line, beat));
+      end else if (chan_offer_cycle[beat] > left) begin
+        $display("set release: set %0d offered at cycle %0d, after set %0d left at %0d, not held back", k,
+                 chan_offer_cycle[beat], k - 2, left);
+      end else begin
+        held_back++;
+        $display("set release: set %0d: channel beat %0d offered at cycle %0d, taken at %0d, %0d cycles after LLR beat %0d, the last of set %0d",
+                 k, beat, chan_offer_cycle[beat], chan_take_cycle[beat], chan_take_cycle[beat] - left, last_line, k - 2);
+        if (chan_take_cycle[beat] - left != SET_RELEASE_LAG)
+          fail($sformatf("set release: channel beat %0d (set %0d) taken at cycle %0d, %0d cycles after the last LLR beat of set %0d (beat %0d at cycle %0d), expected %0d",
+                         beat, k, chan_take_cycle[beat], chan_take_cycle[beat] - left, k - 2, last_line,
+                         left, SET_RELEASE_LAG));
+      end
+    end
+    $display("set release: %0d of %0d sets held back and judged", held_back, set_count - 2);
+    if (held_back == 0)
+      fail("set release: no set was held back for a bank pair, so the check judged nothing");
   endtask
 
   // Every set bound to its own word from cfg.hex.
@@ -866,6 +933,7 @@ module det_slice_tb;
     for (int k = 0; k < set_count; k++)
       release_set(k, k >= 2 ? set_first_symbol[k - 2] : 0);
     finish_stream();
+    check_set_release();
     check_status(16'h0000, 16'h0000);
   endtask
 

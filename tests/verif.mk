@@ -182,8 +182,10 @@ model-check:
 # macro clock gates, so those have hand-written mutants, each run on the
 # bench's fullscale run. A macro gate mutant that the bench passes changes
 # the clock only where the macro is idle, and is then judged by the gate
-# check. A survivor, a copy that does not build or an unmutated run that
-# fails makes the target fail.
+# check. The set release's mutants run on the workload run, whose set 2
+# waits for a bank pair, and then on the modall run. A survivor, a copy
+# that does not build or an unmutated run that fails makes the target
+# fail.
 OWN_MUTANTS := $(VERIF)/mutants
 
 .PHONY: own-mutants
@@ -192,5 +194,7 @@ own-mutants: platform
 	python3 tests/mutants/run.py tests/mutants/pair_step.toml $(OWN_MUTANTS)/pair_step || failed="$$failed pair_step"; \
 	python3 tests/mutants/run.py tests/mutants/macro_gates.toml $(OWN_MUTANTS)/macro_gates --structure || \
 	  failed="$$failed macro_gates"; \
+	python3 tests/mutants/run.py tests/mutants/set_release.toml $(OWN_MUTANTS)/set_release \
+	  --test workload --test modall || failed="$$failed set_release"; \
 	if [ -n "$$failed" ]; then echo "make $@ failed:$$failed"; exit 1; fi; \
 	echo "make $@ passed"

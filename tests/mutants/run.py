@@ -42,7 +42,8 @@ def write_copies(table, out):
     return names
 
 
-def bench(folder, files, run):
+def bench(folder, files, runs):
+    """Build the copy once and play each run in turn; the first run that fails kills it."""
     sources = [str(folder / file) for file in files]
     sources += sorted(str(path) for path in (folder / "tb" / "cells").glob("ICG*.sv"))
     sources += sorted(str(path) for path in (folder / "tb" / "macros").glob("*.sv"))
@@ -52,18 +53,22 @@ def bench(folder, files, run):
                                stdout=log, stderr=subprocess.STDOUT, timeout=1800, cwd=ROOT)
     if built.returncode != 0:
         return "no build"
-    try:
-        with open(folder / "run.log", "w") as log:
-            status = subprocess.run([str(folder / "obj" / "sim")] + run, stdout=log,
-                                    stderr=subprocess.STDOUT, timeout=600, cwd=ROOT).returncode
-    except subprocess.TimeoutExpired:
-        return "failed, time-out"
-    lines = [line for line in (folder / "run.log").read_text().splitlines() if not line.startswith("- ")]
-    text = "\n".join(lines)
-    if status == 0 and lines and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in text and "%Error" not in text:
-        return "passed"
-    first = next((line for line in lines if line.startswith("ERROR") or "%Error" in line), lines[-1] if lines else "")
-    return f"failed (exit {status}), {first}"
+    for number, run in enumerate(runs):
+        log_path = folder / f"run{number}.log"
+        try:
+            with open(log_path, "w") as log:
+                status = subprocess.run([str(folder / "obj" / "sim")] + run, stdout=log,
+                                        stderr=subprocess.STDOUT, timeout=600, cwd=ROOT).returncode
+        except subprocess.TimeoutExpired:
+            return f"failed in {run[0]}, time-out"
+        lines = [line for line in log_path.read_text().splitlines() if not line.startswith("- ")]
+        text = "\n".join(lines)
+        if status == 0 and lines and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in text and "%Error" not in text:
+            continue
+        first = next((line for line in lines if line.startswith("ERROR") or "%Error" in line),
+                     lines[-1] if lines else "")
+        return f"failed in {run[0]} (exit {status}), {first}"
+    return "passed"
 
 
 def structure(folder):
@@ -82,7 +87,8 @@ def main(argv):
     parser = argparse.ArgumentParser(description="Run the bench on one copy of the RTL per hand-written mutant.")
     parser.add_argument("table", help="TOML table of mutants")
     parser.add_argument("out", help="folder for the copies")
-    parser.add_argument("--test", default="fullscale", help="bench run")
+    parser.add_argument("--test", action="append",
+                        help="bench run, as the bench's +test= list; repeat for more runs (default: fullscale)")
     parser.add_argument("--structure", action="store_true",
                         help="check the macro gates of each mutant that the bench passes")
     parser.add_argument("--workers", type=int, default=4)
@@ -95,7 +101,7 @@ def main(argv):
     out = Path(args.out).resolve()
     shutil.rmtree(out, ignore_errors=True)
     names = write_copies(table, out)
-    run = [f"+test={args.test}", "+period_ns=1.0"]
+    run = [[f"+test={test}", "+period_ns=1.0"] for test in (args.test or ["fullscale"])]
 
     base = bench(out / "base", files, run)
     print(f"mutants: base {base}", flush=True)

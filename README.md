@@ -28,7 +28,7 @@ and the runs named.
 |---|---|---|---|
 | throughput, cycles x lanes per subcarrier-symbol | at most 576 | 70 x 8 = 560 | bench `+test=workload` |
 | lanes | 6 to 8 | 8 | bench `+test=workload` |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | all 12 runs pass; 99.9% lines, 98.9% branches; all drawn mutants killed, and 32 of 32 own mutants of the pair step and macro gates | `make mutants`, `make signoff`, `make own-mutants` |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | all 12 runs pass; 99.9% lines, 98.9% branches; all drawn mutants killed, and 40 of 40 own mutants of the pair step, macro gates and set release | `make mutants`, `make signoff`, `make own-mutants` |
 | core reset in traffic | a directed run each for the slot rules, the binding and the Gram credit, failing on RTL without those rules | `steady_reset`, `reset_bind` and `double_drop` pass, and each fails on the RTL of commit `e613e8d` | `make bench`, `runs/reset-mends.rst` |
 | detection, worst user against ZF | gain of at least 1 dB on every channel case | smallest gain 1.6 dB | `make model-check`, `doc/plan.rst` (Measured loss) |
 | contraction of every pair of every case | below 1, listed pairs apart | 0.9990; six pairs of `singular` listed (largest 1.304) | `make model-check` |
@@ -115,7 +115,7 @@ the floorplan and scan check, and the model check.
 | `make bench`, `make mutants` | sign-off's bench, and the bench with mutants and coverage |
 | `make model-check` | the bit-exact model's check; a miss that `signoff/pending` lists is reported as a listed miss |
 | `make gate-check` | the structure of the macro clock gates in the RTL |
-| `make own-mutants` | hand-written mutants of the pair step and the macro clock gates, on the bench and the gate check |
+| `make own-mutants` | hand-written mutants of the pair step, the macro clock gates and the set release, on the bench and the gate check |
 | `make clock-report` | insertion delay, skew and port-register skew over every `core_clk` sink at SS and FF, and clock-pin slew at TT, after the tree and after routing |
 | `make final-check`, `make gds-check`, `make gds-check-bad` | floorplan, scan and SLVT check on the final database; no shape above M7 in the GDS |
 | `make scan-sim`, `make scan-sim-bad` | scan shift through every chain of the final netlist, and the same on a broken chain |
