@@ -310,6 +310,77 @@ same verdict, ``record`` 18 of 18 and the same figures::
     figures: ... setup_slack_ns=0.000306 hold_slack_ns=0.003737 ... power_mw=101.58 ...
     SIGNOFF PASS det_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Rebuild and release run with the set release check
+---------------------------------------------------
+
+Commit ``694c232`` adds the bench's check of when a set's bank pair is
+freed (*Test plan*, section Set release) and the own mutants of the set
+release. No stage input changed. The layout was built again from an empty
+build folder at that commit, every stage from synthesis to the GDS, on 8
+threads up to the tree and 12 for the route, ECO and vias stages. Each
+stage gave the figures of the first build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS, ps (worst, total)
+     - hold at FF, ps
+     - other
+   * - ``5_place``
+     - -130.8, -4,708.5
+     - -19.5
+     -
+   * - ``6_cts``
+     - -16.0, -227.0
+     - -4.2
+     -
+   * - ``7_route``
+     - -25.5, -61.1
+     - -8.1
+     -
+   * - ``8_eco_route``
+     -
+     -
+     - routed on attempt 1 (40.8 min)
+   * - ``8_vias``
+     -
+     -
+     - attempts 1 and 2 stopped on pins without access points, routed
+       on attempt 3
+   * - ``8_final``
+     - +0.3, 0.0
+     - +3.7
+     - 108,928 cells, 2.1% SLVT, 3,279 hold cells of 334.7 um2
+
+The release run on that database (``signoff run signoff/det_slice.toml
+--release -j 8 --out build/signoff-release-s15``) ran the new bench. It
+gave ``bench`` 16 of 16, ``coverage`` and ``mutants`` passed (50 of the
+drawn mutants caught, one equivalent, two set aside), ``record`` 18 of 18
+and the same figures::
+
+    figures: bench_subcarrier_cycles=70 bench_lanes=8 synth_cells=96344 die_area_um2=50041 core_area_um2=49889 cell_area_um2=15916 wire_length_um=8.894e+05 power_mw=101.58 period_ns=1 setup_slack_ns=0.000306 hold_slack_ns=0.003737 timed_endpoints=66055 exceptions=16 excepted_endpoints=472 max_delays_ns=1 lane_cycles=560
+    SIGNOFF PASS det_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+On the same database, the own checks of ``make signoff`` ran as their own
+make targets. Every one passed with the figures of the first build::
+
+    clock report: 8_final PASS (insertion 331.7 ps, skew 59.5 ps at SS; 241.4 ps, 48.7 ps at FF; slew 40.2 ps at TT)
+    floorplan check: all items passed (chains: 17 chains over 15692 flops, core 967 to 968 (0.10% apart), ring 216; SLVT 2.1%)
+    PASS: no shape on M8, M9, V7, V8 or V9
+    SCAN PASS: 17 chains shifted 1240 cycles
+    XCHECK PASS
+    views: all checks passed
+    reports: fast func setup 232.6 ps, hold 3.7 ps; shift setup 807.4 ps, hold 3.7 ps
+    hold cells: 8_final 3279 (limit 5000)
+    leakage: TT PASS (2.4295 mW), SS PASS (4.0998 mW)
+    macro gate check: 6 of 6 macro clock pins gated as planned
+    make model-check passed (listed misses model_weak_user, model_relax_arithmetic and model_singular_pairs)
+
+``make own-mutants`` ran on commit ``694c232`` before the layout: 40 of
+40 killed. The full run of ``make signoff`` (without ``--release``) was
+not repeated on this database.
+
 Own checks of ``make signoff``, each as its own make target on the same
 database, all passed::
 

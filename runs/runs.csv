@@ -65,3 +65,4 @@ r2-eco-2,96361,8_eco_route (margin 10 ps),-30.5,not recorded,-3.9,0,0 markers,no
 r2-final-1,96361,8_final (on r2-eco-2),0.3,0.0,3.1,0,1 V1.S.2 marker in sign-off's drc,15916,3279,334.7,release-2.0.rst
 r2-vias-1,96361,8_vias,-30.6,not recorded,-5.0,0,0 markers and 0 V1 pairs,not recorded,3279,334.7,release-2.0.rst
 release-2.0,96361,8_final,0.31,0.0,3.74,0,0 markers,15916,3279,334.7,release-2.0.rst
+release-2.0-rebuild,96361,8_final (rebuilt from an empty build folder at 694c232),0.31,0.0,3.74,0,0 markers,15916,3279,334.7,release-2.0.rst

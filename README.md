@@ -14,8 +14,11 @@ metal stack (M1 to M7), with 17 SRAM macros.
 in the full run and the release run of `signoff/det_slice.toml`, and
 every own check of `make signoff` passes.**
 
-Its figures come from commit `bc35b41`, built on the RTL and bench of
-commit `af0e733`, which later commits leave unchanged. The run record
+Its figures come from commit `bc35b41`, built on the RTL of commit
+`af0e733`, which later commits leave unchanged. Commit `694c232` adds the
+bench's check of when a set's bank pair is freed; the layout built again
+from an empty build folder at that commit gives the same figures, and its
+release run with that bench gives SIGNOFF PASS. The run record
 `runs/release-2.0.rst` gives the runs, the fixes that closed the layout
 and the report excerpts.
 
