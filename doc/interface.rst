@@ -234,7 +234,10 @@ pair is free. A set's banks are freed only when the LLR unit has finished
 that set's last group, so at most two sets are live in the core and each
 carries its own configuration. While ``m_llr_tready`` is high, the first
 beat of the next set beyond the two-beat input buffer is taken two cycles
-after the last LLR beat of the set that held the pair has left ``m_llr``.
+after the last LLR beat of the set that held the pair has left ``m_llr``,
+if ``s_samp_tvalid`` has stayed high since the first beat of that set's
+last symbol and only rules 1 to 3 have applied without a framing error.
+Otherwise it is taken at that cycle or later.
 
 At the first beat of each symbol the ingress compares the symbol's slot
 number ``t`` with the sets it holds:
@@ -243,7 +246,7 @@ number ``t`` with the sets it holds:
 #. Otherwise the oldest stored set that is not in use is examined. If there
    is none yet, or it is still being loaded, the sample stream waits.
 #. Its slot equals ``t``: it becomes the set in use, and the old set is
-   freed when its last group has left the LLR unit.
+   freed as stated above.
 #. ``(t - slot) mod 4`` is 1 or 2: the set is late, so it is discarded
    unused (counted as a dropped set) and step 2 is repeated.
 #. ``(t - slot) mod 4`` is 3: the symbol is early, so it is accepted and

@@ -326,17 +326,24 @@ Set release
 -----------
 
 *Eupen-DET interface* (section Slots and channel sets) frees a set's bank
-pair when the LLR unit has finished the set's last group, and not before.
-While ``m_llr_tready`` is high, the next set's first beat beyond the
-two-beat input buffer is then taken two cycles after the last LLR beat
-of the set that held the pair. The bench checks this in every run that
-streams its sets with each set's own configuration word
-(``stream_sets``): when the sink takes every beat, each set from the
-third on whose third beat was offered before the last LLR beat of the set
-two before it must be taken exactly two cycles after that beat. A set
-offered later is reported as not held back, and a run that holds back no
-set fails, since the check would judge nothing. A run with a sink that
-holds beats back reports that it is not judged.
+pair only when the LLR unit has finished the set's last group. While
+``m_llr_tready`` is high, the next set's first beat beyond the two-beat
+input buffer is then taken two cycles after the last LLR beat of the set
+that held the pair, if ``s_samp_tvalid`` has stayed high since the first
+beat of that set's last symbol and only rules 1 to 3 have applied without
+a framing error. Otherwise it is taken at that cycle or later.
+
+The bench checks the two-cycle case in every run that streams its sets
+with each set's own configuration word (``stream_sets``): when the sink
+takes every beat, each set from the third on whose third beat was offered
+before the last LLR beat of the set two before it must be taken exactly
+two cycles after that beat. A set offered later is reported as not held
+back, and a run that holds back no set fails, since the check would judge
+nothing. A run with a sink that holds beats back reports that it is not
+judged. The runs that reach the check with the sink always ready have a
+sample source without gaps, and ``stream_sets`` then requires a framing
+count and a dropped count of zero, so they meet the condition; the check
+itself does not test it (section Open points).
 
 Of the bench entry's runs, only ``workload`` meets these conditions, with
 one set held back: channel beat 66 of set 2 is taken at cycle 11,987, two
@@ -622,3 +629,7 @@ Open points
 - The set release check judges one set in the bench entry's runs, set 2
   of ``workload``, with the sink always ready. When the sink holds beats
   back, the moment a set is freed is not checked.
+- The set release check requires the two-cycle lag without testing the
+  condition on ``s_samp_tvalid`` and the slot rules. A run with the sink
+  always ready and gaps on the sample source would need it to accept a
+  later take.

@@ -878,11 +878,16 @@ module det_slice_tb;
     restart_sources(0, set_start[0] + 1, 0, samp_beats);
   endtask
 
-  // A set's bank pair is freed when the set's last group has left the LLR unit, and not before
+  // A set's bank pair is freed only when the set's last group has left the LLR unit
   // (doc/interface.rst, Slots and channel sets). While the sink takes every beat, the next set's
   // first beat beyond the two-beat input buffer is taken SET_RELEASE_LAG cycles after the last LLR
-  // beat of the set that held the pair. A set that the bench offered only after that beat was not
-  // held back and is not judged; a run that holds back no set fails, as the check would be empty.
+  // beat of the set that held the pair, if s_samp_tvalid has stayed high since the first beat of
+  // that set's last symbol and only rules 1 to 3 have applied without a framing error; otherwise it
+  // is taken at that cycle or later. The check requires the exact lag and does not test that
+  // condition: the runs that reach it with the sink always ready have a sample source without gaps,
+  // and stream_sets then requires framing and dropped counts of zero. A set that the bench offered
+  // only after that beat was not held back and is not judged; a run that holds back no set fails,
+  // as the check would be empty.
   localparam int SET_RELEASE_LAG = 2;
 
   task automatic check_set_release();
