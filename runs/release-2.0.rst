@@ -402,6 +402,27 @@ ir-map``): 9.0 mV (1.28%) on VDD and 10.6 mV (1.51%) on VSS at TT with
 the workload. The layout picture ``runs/det_slice_route.png`` comes from
 ``make picture`` on the same database.
 
+Release run with the conditional set release note
+-------------------------------------------------
+
+Commit ``2035dcf`` changes *Eupen-DET interface* (section Slots and
+channel sets), the test plan's section Set release and the comment on the
+bench's set release check. The held set's beat is taken two cycles after
+the old set's last LLR beat only while ``s_samp_tvalid`` stays high and
+rules 1 to 3 apply without a framing error, and at that cycle or later
+otherwise. No stage input and no line of bench code changed, so the
+database of the rebuild above stands. ``make bench`` at that commit gave
+``bench`` 16 of 16. The release run on that commit and database
+(``signoff run signoff/det_slice.toml --release -j 8 --out
+build/signoff-release-s16``) gave the figures of the rebuild above::
+
+    PASS  bench        16 of 16 items passed, 165 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS det_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks were not repeated for this commit: it changes no code
+that they run, only a comment of the bench.
+
 Figures
 -------
 

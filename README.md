@@ -18,7 +18,9 @@ Its figures come from commit `bc35b41`, built on the RTL of commit
 `af0e733`, which later commits leave unchanged. Commit `694c232` adds the
 bench's check of when a set's bank pair is freed; the layout built again
 from an empty build folder at that commit gives the same figures, and its
-release run with that bench gives SIGNOFF PASS. The run record
+release run with that bench gives SIGNOFF PASS. Commit `2035dcf` changes
+only documents and a bench comment; the release run on it gives SIGNOFF
+PASS with the same figures. The run record
 `runs/release-2.0.rst` gives the runs, the fixes that closed the layout
 and the report excerpts.
 
